@@ -1,0 +1,36 @@
+# Lewis-PCR build
+
+SIGNOFF_CONFIG := signoff/lewis_pcr.toml
+PYTHON ?= python3
+OUT := build/signoff
+
+.PHONY: all check cases bench signoff signoff-early lock clean
+
+all: check
+
+include flow/flow.mk
+
+# test inputs and expected results from the reference model
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# lock, design and bench (mutants join once the bench passes)
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(OUT)/bench
+
+# constraints and taps on the placed database
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
+
+# what every landing runs
+check: bench place check-floorplan signoff-early
+
+# the whole sign-off run on the routed design
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full
+
+lock:
+	signoff lock
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,26 @@
+{
+  "top": "lewis_pcr",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.88889, "target_ns": 0.88889},
+    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lewis_pcr_tb",
+    "files": ["tb/lewis_pcr_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lewis_pcr.py",
+  "macros": ["fakeram_256x128", "fakeram7_256x256", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_registration_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
