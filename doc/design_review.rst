@@ -35,8 +35,9 @@ First review
      - Point p+1 reads its bucket head before the write of point p lands, so p drops out of its chain when
        both fall in one bucket.
      - medium
-     - Directory read and write slots alternate, and a one-entry bypass hands the pending head to the next
-       insert in the same bucket.
+     - Directory read and write slots alternate. The read is issued with the first beat of a point record
+       and the write, which needs no read data, in the slot after the second beat, so the next insert's read
+       always sees it and the planned one-entry bypass is not needed.
      - ``clustered`` (consecutive points in one cell, all points in one bucket)
    * - Matching reads rows that were never loaded
      - A candidate with 200 keypoints leaves rows 200 to 255 stale, and they can become best or second best.
