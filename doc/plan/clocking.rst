@@ -1,0 +1,221 @@
+Clocks, resets and sequencing
+-----------------------------
+
+The core runs on ``clk`` and the register file on ``reg_clk``, which is
+asynchronous to it. Every flop outside the register file is in the ``clk``
+domain, either on ``clk`` itself or on one of the unit clocks gated from it.
+The two domains exchange one start, one done, the configuration and the
+results, and each sees a synchronized copy of the other's reset.
+
+============  ==========  ======================  ========
+clock         period      uncertainty setup/hold  mode
+============  ==========  ======================  ========
+``clk``       888.889 ps  27 / 8 ps               func
+``reg_clk``   4.0 ns      120 / 8 ps              func
+both          10 ns       120 / 8 ps              shift
+============  ==========  ======================  ========
+
+Sequencer
+~~~~~~~~~
+
+The module ``sequencer`` runs on the ungated ``clk`` and steps through these
+phases. It leaves a phase at the edge that samples the done pulse of the
+phase's unit, and at that same edge it raises the start pulse of the next
+phase's units, opens their clock gates and hands them their memories, so each
+phase boundary costs one cycle.
+
+==============  =================================  ================================
+phase           units started on entry             phase ends on
+==============  =================================  ================================
+idle            none                               start from the register side
+load            ``ingress``                        ingress ``done``
+features        ``feature_unit``                   feature unit ``done``
+match           ``match_array``                    match array ``done``
+scoring         ``scoring_unit``, ``egress``       scoring unit ``done``
+output wait     none                               egress ``done``
+finish          none                               always, after one cycle
+==============  =================================  ================================
+
+The scoring unit's ``done`` is also egress's ``pose_ready``, since the pose
+outputs hold from then until the next start. ``grid_gather`` has no start or
+done. It serves the feature unit's queries during the features phase.
+
+The top gives each memory to one unit per phase through a mux selected by
+flops of the sequencer, so no two units ever address one macro. Outside its
+owner's phases a memory sees ``ce`` low.
+
+======================  ==========  ==========  ==========  ==========  ===========
+memory                  load        features    match       scoring     output wait
+======================  ==========  ==========  ==========  ==========  ===========
+point banks             ingress     gather      match       egress      egress
+cell directory          ingress     gather      none        none        none
+target keypoints        ingress     none        match       none        none
+source descriptors      ingress     feature     match       egress      egress
+target descriptors      ingress     none        match       scoring     none
+correspondences         none        none        match       scoring     none
+======================  ==========  ==========  ==========  ==========  ===========
+
+``registration_cycles`` is cleared when the start is taken and counts every
+cycle in which the phase is not idle, from the cycle after the start through
+the finish cycle. Each counter adds the carry into its upper 16 bits one
+cycle late, to keep the adder short, so its value is read two cycles after
+the finish cycle. ``scoring_cycles`` is cleared at the same time and counts the
+cycles in the scoring phase, from the cycle after the match array's ``done``
+through the cycle of the scoring unit's ``done``. Both hold from the finish
+cycle until the next start.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each unit has its own ``clock_gate`` (an ``ICGx1_ASAP7_75t_R``), whose enable
+is a flop in the sequencer and whose test enable is ``scan_en``. The register
+domain, the sequencer, the crossing logic and the memory wrappers run on the
+ungated ``clk``.
+
+===================  ========================  =========================
+gate                 clocks                    open in
+===================  ========================  =========================
+``u_ingress_gate``   ``ingress``               load
+``u_gather_gate``    ``grid_gather``           features
+``u_feature_gate``   ``feature_unit``          features
+``u_match_gate``     ``match_array``           match
+``u_scoring_gate``   ``scoring_unit``          scoring
+``u_egress_gate``    ``egress``                scoring, output wait
+===================  ========================  =========================
+
+The hypothesis unit and the scoring pipeline share one gate because they sit
+in one wrapper and are active in exactly the same phase. An enable flop rises
+at the edge that enters the phase, so the unit's first gated edge is the next
+one, which is the edge that samples its start pulse. The enable falls at the
+edge that samples the unit's done pulse, and that edge still reaches the unit
+because the gate latch is transparent only while ``clk`` is low. The unit
+therefore clears its done pulse before its clock stops.
+
+Every enable flop is forced to 1 while ``rst`` is asserted, so that the
+synchronous resets of the units reach their flops from any start state. The
+gates are open from the second ``clk`` edge of a reset.
+
+Resets
+~~~~~~
+
+Each reset pin enters a ``reset_sync`` in its own domain, which asserts its
+output as soon as the pin falls and releases it at the second clock edge
+after the pin rises. With ``test_mode`` at 1 the output follows the pin, so
+that the tester controls the reset directly. The two synchronizer flops have
+an asynchronous set, the only asynchronous control in the design, and they
+are kept out of the scan chains. Every other flop has a synchronous reset or
+none.
+
+The core reset ``rst`` also enters a plain ``sync_bit`` on ``reg_clk``, and
+the register reset enters one on ``clk``. These copies are synchronized on
+assertion as well as on release, because they act on logic whose own clock
+keeps running.
+
+Start and done crossing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A start is a toggle of ``start_toggle`` in the register domain, and the end of
+a run is a change of ``done_toggle`` in the core. Each toggle enters a
+``sync_bit`` in the receiving domain and is compared there with its last
+value. Levels and data cross as follows.
+
+====================  ===========  ===========  ===================================
+signal                from         to           scheme
+====================  ===========  ===========  ===================================
+``start_toggle``      ``reg_clk``  ``clk``      synchronizer, edge detected
+``done_toggle``       ``clk``      ``reg_clk``  synchronizer, compared with the
+                                                start toggle
+``idle``              ``clk``      ``reg_clk``  synchronizer, reset to busy
+``start_mask``        ``clk``      ``reg_clk``  synchronizer, clears the start toggle
+``done_mask``         ``reg_clk``  ``clk``      synchronizer, clears the done toggle
+reset copies          both         both         synchronizer
+configuration         ``reg_clk``  ``clk``      held, taken with the start pulse
+results               ``clk``      ``reg_clk``  held, taken with the done event
+====================  ===========  ===========  ===================================
+
+Two cycles after the finish cycle, when the upper halves of the cycle
+counters have taken their last carry, the core loads the results into a
+holding register, copies the start toggle value that started the run into
+``done_toggle`` and raises ``idle``, all at one edge. The register side
+counts the run as ended when its own ``start_toggle`` equals the synchronized
+``done_toggle`` and the synchronized ``idle`` is high. Because both must have
+arrived, the order in which the two synchronizers resolve does not matter.
+``BUSY`` stays high while the register side's ``owned`` flag is set, so it
+falls at the edge that sets ``DONE`` and no read can see both at 0.
+
+The configuration registers are locked while ``BUSY`` is high. The holding
+register changes only at the end of a run and has no reset, because a core
+reset can arrive after the done toggle has left and before the register side
+has taken the results. The units clear their own outputs in that reset, so
+without the holding register the register side would take zeros. Both data
+crossings are therefore stable for at least two cycles of the receiving clock
+before they are taken.
+
+Each receiving end has a mask, which is its own reset or the copy of the
+other domain's reset. While the mask is high the end's synchronizer and
+last-value flop are held at 0 and no event is reported. A sending toggle must
+not change before the receiving mask is certainly on, or the receiver could
+see the change as an event. Each sender therefore clears its toggle only when
+a synchronized copy of the receiver's registered mask comes back
+(``start_mask`` for the start toggle, ``done_mask`` for the done toggle), and
+holds it at 0 as long as that copy is high. When the masks fall, both ends
+of each toggle are at 0.
+
+A register reset alone does not stop the core. The core's start receiver is
+masked, so ``start_toggle`` is cleared without an event, and the core's
+``done_toggle`` and last start value are both cleared, so the run in progress
+ends by writing 0 into ``done_toggle``, which is no change. The register side
+sees ``BUSY`` from the synchronized ``idle`` alone until that run ends, and
+its ``owned`` flag, cleared by the reset, keeps that run's end from setting
+``DONE``. A core reset alone returns the sequencer to idle at once, and the
+register side, masked by its copy of the core reset, drops its ``owned`` flag
+and reports no done.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The toggle clearing above must finish while the masks that it relies on are
+still on, and every unit must see four edges of reset. With ``Tc`` = 0.889 ns
+and ``Tr`` = 4 ns, a flop takes up to one period of its clock to react and a
+synchronizer up to three (two edges, plus one when the first edge resolves
+metastably to the old value). A mask stays on for at least the time that the
+reset pin is low plus the shortest release through the synchronizers.
+
+=============================  ============================  ========  =========  ========
+path                           steps                         takes     mask ends  needs
+=============================  ============================  ========  =========  ========
+start toggle, register reset   copy 3Tc, flop Tc, back 3Tr,  19.6 ns   L + Tr +   14.7 ns
+                               toggle Tr                               Tc
+start toggle, core reset       flop Tc, back 3Tr, toggle Tr  16.9 ns   L + Tc     16.0 ns
+done toggle, core reset        copy 3Tr, flop Tr, back 3Tc,  19.6 ns   L + Tc +   14.7 ns
+                               toggle Tc                               Tr
+done toggle, register reset    flop Tr, back 3Tc, toggle Tc  7.6 ns    L + Tr     3.6 ns
+unit reset through a gate      enable Tc, latch Tc, 4 edges  5.3 ns    L + Tc     4.4 ns
+=============================  ============================  ========  =========  ========
+
+The longest need is 16.0 ns. The minimum length given in the interface
+specification, 24 ns (six ``reg_clk`` periods), leaves two ``reg_clk``
+periods of margin for the phase of the clocks against the pin, and it also
+exceeds the three ``reg_clk`` cycles that the register domain's own
+synchronizer needs. Both clocks must run during the reset, since every path
+above counts edges of both.
+
+After the later reset ends, ``BUSY`` reads 1 until the masks have fallen and
+the ``idle`` synchronizer has refilled, which takes at most
+``6Tr + 4Tc`` = 27.6 ns, under seven ``reg_clk`` cycles.
+
+The top-level smoke test (``tests/unit/top/run.sh``) applies each reset alone
+and both together at 24 ns, at nine phases against ``reg_clk``, after a
+finished run with both toggles at 1. It passes. With the length cut to 4 ns
+or 8 ns the same test reports spurious starts and lost done events, and at
+12 ns and 16 ns it passes for the phases that it tries, which do not include
+the worst case of the table.
+
+Scan
+~~~~
+
+``scan_in`` and ``scan_en`` are inputs of the RTL and ``scan_out`` is tied
+to 0. The flow replaces the flops with scan flops and stitches the chains
+after the floorplan, with the ``reg_clk`` flops at the chain heads. In shift
+mode ``scan_en`` opens every clock gate, and ``test_mode`` puts both resets
+under the control of their pins.
