@@ -163,7 +163,7 @@ the same.
 address  name                         access  reset         fields
 =======  ===========================  ======  ============  ==================================================
 0x000    ``ID``                       RO      0x4C504352    [31:0] identification, "LPCR" in ASCII
-0x004    ``CAPABILITY``               RO      0x00000004    [3:0] match lanes L
+0x004    ``CAPABILITY``               RO      0x00000002    [3:0] match lanes L
 0x008    ``CONTROL``                  RW*     0             [0] ``START`` (W1, reads 0), [1] ``EARLY_ABORT``
 0x00C    ``STATUS``                   RO      0x00000001    [0] ``BUSY``, [1] ``DONE``, [2] ``POSE_VALID``,
                                                             [3] ``POINT_OVERFLOW``,

@@ -13,7 +13,7 @@ import ransac  # noqa: E402
 from common import Config, unsigned  # noqa: E402
 
 IDENTIFICATION = 0x4C504352
-LANES = 4
+LANES = 2
 KEYPOINT_FLAG_LIMIT = 256
 
 ROTATION_NAMES = ("R00", "R01", "R02", "R10", "R11", "R12", "R20", "R21", "R22")

@@ -1,7 +1,7 @@
 // Lewis-PCR registration engine
 
 module lewis_pcr #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,

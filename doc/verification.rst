@@ -1,0 +1,300 @@
+Verification
+============
+
+The top-level testbench, ``tb/lewis_pcr_tb.sv``, drives ``lewis_pcr`` only
+through its ports, as a chip integrator would. It was written from the
+specification and the interface specification, not from the RTL. Every
+expected output beat and result register comes from the reference model
+through test cases that ``tests/gen_cases.py`` writes into ``tests/cases/``.
+The bench instantiates the design once as ``dut``, overrides no parameter and
+reads no internal signal.
+
+Testbench
+---------
+
+The bench makes ``clk`` at the period given by ``+period_ns`` and ``reg_clk``
+at 4 ns. The phase of ``reg_clk`` against ``clk`` is taken from the seed, which
+defaults to a hash of the test name, so each run sees the two clocks in a
+different alignment. ``+seed=N`` overrides it.
+
+Every bench process samples the ports 2 ps before a rising edge and drives new
+values 50 ps after it, so a transfer is exactly what the design sees at the
+edge. Resets are asserted and released outside the 10 ps before any edge.
+
+The input stream source sends the beats of a case in order, with a chosen
+percentage of idle cycles, and holds a beat until it is taken. It follows the
+framing as ingress is specified to, stops after the beat that completes the
+load, and counts the beats that ingress must drop. The output stream sink
+drives ``m_axis_tready`` with a chosen duty cycle and compares every beat with
+the case. The register master holds a request until the acknowledge, as the
+access protocol describes.
+
+The checks in the table below run in every cycle of every run. Any failure
+ends the run with ``BENCH FAIL`` and a reason, and a watchdog ends a run that
+hangs (1.5 ms of simulated time for the two full-size runs, 0.6 ms for the
+others).
+
+======================================  ===============================================
+check                                   rule
+======================================  ===============================================
+stream handshakes in core reset         ``s_axis_tready`` and ``m_axis_tvalid`` low
+                                        while ``rst_n`` is low, 1 ps after it falls
+``csr_ack`` in register reset           low while ``reg_rst_n`` is low, 1 ps after
+                                        it falls
+first access after a register reset     accepted no earlier than the third
+                                        ``reg_clk`` edge after release
+acknowledge                             one cycle, only after a request, read data 0
+                                        on a write
+``s_axis_tready``                       high only between a start and the beat that
+                                        completes the load, low in the cycle after it
+output beats                            equal to the case, in order, none extra, held
+                                        unchanged while ``m_axis_tready`` is low
+interrupt                               only when the test expects a done, low after
+                                        a register reset edge
+end of a run                            ``csr_irq`` within six ``reg_clk`` periods of
+                                        the pose record's last beat, never before it
+======================================  ===============================================
+
+After each registration the bench reads ``STATUS``, ``INTERRUPT_STATUS`` and
+every result register that the model gives, and compares them exactly. This
+includes ``SCORING_CYCLES``, which the model computes. The counters are also
+checked against what the bench sees at the ports, within windows that the
+bench sets itself:
+
+- ``REGISTRATION_CYCLES`` lies between the bench's count less five and the
+  bench's count, where the bench counts the ``clk`` edges after the
+  ``reg_clk`` edge that accepted the start, up to the edge that transferred the
+  pose record's last beat. The five cycles cover the start's two-flop crossing
+  and its edge detection.
+- ``SCORING_CYCLES`` is within 16 cycles of the span from the first output
+  beat to the first pose beat. When the pose waited for the descriptor section
+  rather than for scoring, only the upper bound applies.
+
+The workload run prints ``FIGURE registration_cycles N`` and
+``FIGURE scoring_cycles N`` from the two registers and fails above 900,000 and
+530,000 cycles. The clustered run holds each registration to 900,000 cycles
+scaled by its keypoint count over 256.
+
+Test cases
+----------
+
+``tests/gen_cases.py`` builds every frame from a fixed seed and runs the
+reference model (``model/lewis_pcr.py``) on it. You regenerate the cases with
+``make cases`` or ``python3 tests/gen_cases.py [group ...]``, which takes
+about 40 s. Every file begins with a comment line that says that it is
+generated.
+
+Frames are synthetic scenes of a ground plane and boxes, sampled uniformly by
+area with 2 cm of position noise and some noise on the normals, quantized to
+cm and Q1.11, and ordered by azimuth as a spinning lidar delivers them. The
+candidate of a frame is the model's own output of its rigidly moved copy: the
+copy is loaded as a frame, and its keypoint and descriptor sections are used
+as the target sections.
+
+========================  =========================================================
+file                      contents, after the comment line
+========================  =========================================================
+``NAME_input.hex``        the beat count, then one beat a line as
+                          ``{tlast, tuser[2:0], tdata[127:0]}`` (33 hex digits)
+``NAME_output.hex``       the expected output beats, in the same format
+``NAME_registers.hex``    the operation count, then ``{operation[3:0],
+                          address[11:0], value[31:0]}``: 1 write before the start,
+                          3 the start write to ``CONTROL``, 2 a register value
+                          expected after ``DONE``
+========================  =========================================================
+
+=================  =====  ========  ========  =====  =====  ========================================
+case               N      K         T         C      H      purpose
+=================  =====  ========  ========  =====  =====  ========================================
+workload           1,024  256       256       247    2,048  full size, copy in the frame's point
+                                                            order, edge tolerance 255, minimum edge 0
+early_abort        1,024  256       256       247    2,048  the workload's inputs with early abort on
+stream             128    32        32        27     64     backpressure
+errors             1,024  256       256       0      16     1,025 points, 257 flags, 257 target
+                                                            keypoints and descriptors, five beats
+                                                            before the first section start
+dense              256    64        64        15     256    every point in one cell, so consecutive
+                                                            points share a bucket
+bucket             192    32        32        3      256    32 cells that alias to one bucket
+few_0              96     24        24        24     32     the candidate of the runs that follow
+few_1 to few_8     96     8         1 to 8    7, 8   32     fewer targets than before (few_5 and
+                                                            few_6 with unequal target counts)
+few_9, few_10      96     2, 0      8         2, 0   32     fewer than three correspondences
+tiny_a, tiny_b     16     3         3         3      4      short runs for the reset tests, with
+                                                            results that differ
+empty_a, empty_b   4, 6   0         1         0      2,048  runs of a few hundred cycles
+=================  =====  ========  ========  =====  =====  ========================================
+
+The workload's copy keeps the frame's point order, because the gather keeps
+the 16 highest neighbor indices and another order would give the copy other
+neighbor sets. Its edge tolerance of 255 lets a draw through even when a
+correspondence is wrong, so that nearly every draw is scored. The model scores
+1,849 of the 2,048 draws. It rejects 140 as degenerate triples, 36 for repeated
+indices and 23 whose edge lengths still disagree.
+
+In the errors case, the 1,025th point falls in the bucket of point 0, which
+also holds point 1,023, so a design that wrapped it to index 0 would close
+that chain into a loop.
+
+Runs
+----
+
+The bench runs once for each ``+test`` name. Each run starts with both resets
+held for 40 ns and then waits until ``STATUS.BUSY`` reads 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Run
+     - What it does
+     - Design review finding
+   * - ``workload``
+     - The full-size case with early abort off. Prints the figures.
+     - Triple reads collide with scoring. Match results are overwritten before the build.
+   * - ``early_abort``
+     - The same frame with early abort on, which must give the same outputs.
+     - Triple reads collide with scoring.
+   * - ``backpressure``
+     - The stream case three times, with 45, 85 and 5 % idle input cycles against 35, 90 and
+       10 % of cycles with ``m_axis_tready`` high.
+     -
+   * - ``registers``
+     - Reset values, read and write of every register, byte offsets and unmapped addresses,
+       writes and a start while busy, interrupt enable, disable and clear, and results read
+       while a run ends.
+     - After a register reset alone, the old run's result is reported as the new run's (the
+       refused start).
+   * - ``errors``
+     - The errors case, polled through ``STATUS``.
+     - Oversized sections corrupt the memories.
+   * - ``clustered``
+     - The dense and bucket cases within their scaled limits.
+     - Back-to-back directory inserts lose a point. Gather time depends on point density.
+   * - ``few_targets``
+     - few_0 to few_10 back to back, with the interrupt and polling in turn.
+     - Matching reads rows that were never loaded. With few target descriptors, the next
+       batch overwrites results not yet saved.
+   * - ``reset_core``
+     - Core reset in the load, the features and the output, and after a finished run, with a
+       beat and an access offered in the first cycle after it.
+     - A reset of one domain alone fires the start or done crossing.
+   * - ``reset_register``
+     - Register reset in the features and the output, and after a finished run, with an access
+       in the first cycle after it.
+     - A reset of one domain alone fires the start or done crossing. After a register reset
+       alone, the old run's result is reported as the new run's.
+   * - ``reset_minimum``
+     - Each reset alone and both together for 24 ns, at each ``clk`` cycle from 0 to 12 after
+       the start is accepted and from 0 to 28 after the last beat, which also covers resets
+       after a finished run.
+     - Asserting one domain's reset can fire a false start or done in the other domain.
+   * - ``reset_random``
+     - Random register writes, starts and beats, then a reset of each kind for 24 ns, a check
+       of every output and a short run.
+     - Synchronous reset cannot pass a closed clock gate.
+   * - ``reset_transfer``
+     - A core reset in the cycle of each section boundary beat and of the first records of the
+       input, and in each of four cycles of four output beats. A register reset while input
+       beats are taken. Each reset at four points of a read and of a write.
+     - A beat is accepted at the reset edge and framing is lost.
+
+After a core reset that cuts a load, the bench's source goes on from the beat
+that was cut and then repeats the case from its first beat, as a DMA engine
+that did not see the reset would. The next run must then produce the case's
+outputs, with ``DROPPED_BEATS`` equal to the beats that the bench expects
+ingress to drop.
+
+Running the bench
+-----------------
+
+The sign-off tool builds and runs the bench with
+
+.. code-block:: sh
+
+   signoff run signoff/lewis_pcr.toml --only design,bench --out build/bench/signoff
+
+To run it yourself, you need the kit's SRAM models corrected to write the
+whole word (the kit's models OR each write into the old word) and a
+behavioural model of the clock gate cell. Make them in ``build/bench/models/``,
+then build the bench and run each test from the project root:
+
+.. code-block:: sh
+
+   mkdir -p build/bench/models
+   for ram in fakeram_256x128 fakeram7_256x256 fakeram_256x64 fakeram7_256x32; do
+       sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e 's/corrupt_mem_on_X_p = 1/corrupt_mem_on_X_p = 0/' \
+           $FLOW_HOME/platforms/asap7/verilog/$ram.v > build/bench/models/$ram.v
+   done
+   cat > build/bench/models/ICGx1_ASAP7_75t_R.v <<'EOF'
+   module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+     reg enable_latch;
+     always_latch if (!CLK) enable_latch = ENA | SE;
+     assign GCLK = CLK & enable_latch;
+   endmodule
+   EOF
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lewis_pcr_tb \
+       build/bench/models/*.v rtl/*.sv tb/lewis_pcr_tb.sv --Mdir build/bench/obj -o tb -j 2
+   build/bench/obj/tb +test=workload +period_ns=0.88889
+
+The build takes about a minute and all twelve runs 22 to 30 s, depending on
+the load of the machine.
+
+Results
+-------
+
+All twelve runs pass on the RTL as it stood when this page was written, built
+and run with the commands above, once each with the default seed and, for the
+ten shorter runs, also with ``+seed=1`` to ``+seed=5``.
+
+==================  =========  ==================================================
+run                 time       result
+==================  =========  ==================================================
+``workload``        10.5 s     pass, 744,152 registration and 462,882 scoring
+                               cycles
+``early_abort``     8.5 s      pass, 720,178 registration and 438,908 scoring
+                               cycles
+``backpressure``    1.9 s      pass
+``registers``       0.2 s      pass
+``errors``          0.7 s      pass
+``clustered``       1.3 s      pass
+``few_targets``     1.2 s      pass
+``reset_core``      0.4 s      pass
+``reset_register``  0.2 s      pass
+``reset_minimum``   1.5 s      pass
+``reset_random``    0.4 s      pass
+``reset_transfer``  1.1 s      pass
+==================  =========  ==================================================
+
+``signoff run signoff/lewis_pcr.toml --only design,bench`` passed the design
+and bench checks with the workload run alone, which was then the only run
+listed in ``design.json``. Gate-level runs, coverage and mutants have not been
+run yet.
+
+Open points
+-----------
+
+The specification leaves these points open, and the bench takes the position
+given.
+
+- No tolerance is given for checking ``REGISTRATION_CYCLES`` and
+  ``SCORING_CYCLES`` against the ports. The bench uses the windows given above.
+- A ``STATUS`` read at the edge where a run ends returns ``DONE`` at 0. The
+  bench also expects ``BUSY`` at 1 in that read, because both change at one
+  edge, and fails on a read of ``BUSY`` and ``DONE`` both at 0 for a run that
+  then reports ``DONE``.
+- A core reset after the pose record's last beat but before ``DONE`` is set
+  may or may not lose the done. The bench accepts both, but requires that
+  ``DONE``, ``INTERRUPT_STATUS`` and the result registers agree: either all
+  from the run or none.
+- ``s_axis_tready`` falls in the cycle after the beat that completes the load.
+  The bench reads this as low throughout the cycle that follows the transfer
+  edge.
+- A done at the same edge as an ``INTERRUPT_CLEAR`` write cannot be aimed at
+  from the ports, so that case is not tested.
+- The workload cannot have every draw scored, because the hypothesis unit
+  rejects repeated indices and degenerate triples whatever the configuration,
+  and nine of its 256 keypoints fail the ratio test even at a ratio of 255.
+
+Not checked by this bench: ``scan_in``, ``scan_out`` and ``test_mode`` (held at
+0), and the time from the pose record to ``DONE`` beyond the six-period bound.
