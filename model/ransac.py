@@ -13,9 +13,10 @@ RESIDUAL_CLAMP = 256
 # tests or is degenerate occupies the solver for the first three counts.
 REPEATED_CYCLES = 9
 EDGES_CYCLES = 48
-DEGENERATE_CYCLES = 179
-SOLVE_CYCLES = 178
+DEGENERATE_CYCLES = 191
+SOLVE_CYCLES = 190
 POSE_CYCLES = 44
+TAKE_CYCLES = 8
 DECISION_DEPTH = 9
 
 # Draw
@@ -228,7 +229,7 @@ def scoring_cycles(correspondences, config):
 
         # Issue the first read in the cycle after the pose is seen
         first = valid + 1 if issue_end is None else max(valid, issue_end) + 1
-        loaded = first + 2
+        loaded = first + TAKE_CYCLES
         rotation, translation = result
         potential = count
         issue_end = first + count - 1

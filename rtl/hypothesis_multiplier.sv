@@ -16,7 +16,8 @@ module hypothesis_multiplier (
     return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
   endfunction
 
-  // Form radix-4 Booth partial products. Each negated one gets its carry-in from the last operand.
+  // Form radix-4 Booth partial products. Each negated one gets its carry-in from the last operand. Each sign
+  // bit is inverted in place of a sign extension, and the last operand carries the constant that this needs.
   always_comb begin
     logic [16:0] digits;
     logic        one;
@@ -24,7 +25,7 @@ module hypothesis_multiplier (
     logic        negative;
     logic signed [17:0] magnitude;
     digits     = {b, 1'b0};
-    operand[8] = '0;
+    operand[8] = 32'h5556_0000;
     for (int k = 0; k < 8; k++) begin
       one      = digits[2 * k + 1] ^ digits[2 * k];
       two      = (digits[2 * k + 2] && !digits[2 * k + 1] && !digits[2 * k])
@@ -37,7 +38,7 @@ module hypothesis_multiplier (
       end else begin
         magnitude = '0;
       end
-      operand[k]        = 32'($signed(magnitude ^ {18{negative}})) << (2 * k);
+      operand[k]        = 32'({!(magnitude[17] ^ negative), magnitude[16:0] ^ {17{negative}}}) << (2 * k);
       operand[8][2 * k] = negative;
     end
   end

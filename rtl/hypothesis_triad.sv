@@ -61,6 +61,10 @@ module hypothesis_triad (
   logic [15:0]        root;
   logic               divide_load;
   logic               divide_iterate;
+  logic [3:0]         divide_count;
+  logic               divide_ending;
+  logic [2:0]         divide_negative;
+  logic [15:0]        divide_root;
   logic [2:0][14:0]   quotient;
 
   logic signed [27:0] selected [3];
@@ -83,7 +87,7 @@ module hypothesis_triad (
 
   // Take square roots
   assign root_load    = state == ROOT && step == 5'd0;
-  assign root_iterate = state == ROOT && step != 5'd17;
+  assign root_iterate = state == ROOT && step != 5'd9;
 
   hypothesis_root u_root (
     .clk     (clk),
@@ -93,9 +97,23 @@ module hypothesis_triad (
     .root    (root)
   );
 
-  // Divide the three components together
-  assign divide_load    = state == DIVIDE && step == 5'd0;
-  assign divide_iterate = state == DIVIDE && step != 5'd16;
+  // Divide the three components together. The division of u runs on while v is normalized.
+  assign divide_load    = state == ROOT && step == 5'd9 && vector != VECTOR_V;
+  assign divide_iterate = divide_count != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      divide_count  <= '0;
+      divide_ending <= 1'b0;
+    end else begin
+      divide_ending <= divide_count == 4'd1;
+      if (divide_load) begin
+        divide_count <= 4'd15;
+      end else if (divide_iterate) begin
+        divide_count <= divide_count - 4'd1;
+      end
+    end
+  end
 
   for (genvar i = 0; i < 3; i++) begin : g_divider
     logic [15:0] magnitude;
@@ -107,7 +125,7 @@ module hypothesis_triad (
       .load      (divide_load),
       .iterate   (divide_iterate),
       .numerator ({magnitude, 15'd0} + {15'd0, root}),
-      .divisor   ({root, 1'b0}),
+      .divisor   ({divide_root, 1'b0}),
       .quotient  (quotient[i])
     );
   end
@@ -214,9 +232,6 @@ module hypothesis_triad (
       case (state)
         IDLE: begin
           step <= '0;
-          if (start) begin
-            state <= DIFFERENCE;
-          end
         end
         DIFFERENCE: begin
           state      <= CROSS;
@@ -248,26 +263,28 @@ module hypothesis_triad (
           end
         end
         ROOT: begin
-          if (step == 5'd17) begin
+          if (step == 5'd9) begin
             step <= '0;
-            if (vector == VECTOR_V) begin
-              state  <= WIDTH;
-              vector <= VECTOR_N;
-            end else begin
-              state <= DIVIDE;
-            end
+            case (vector)
+              VECTOR_U: begin
+                state  <= WIDTH;
+                vector <= VECTOR_V;
+              end
+              VECTOR_V: begin
+                state  <= WIDTH;
+                vector <= VECTOR_N;
+              end
+              default: begin
+                state <= DIVIDE;
+              end
+            endcase
           end
         end
         DIVIDE: begin
-          if (step == 5'd16) begin
-            step <= '0;
-            if (vector == VECTOR_U) begin
-              state  <= WIDTH;
-              vector <= VECTOR_V;
-            end else begin
-              state      <= CROSS;
-              cross_axis <= 1'b1;
-            end
+          step <= '0;
+          if (divide_ending) begin
+            state      <= CROSS;
+            cross_axis <= 1'b1;
           end
         end
         CHECK: begin
@@ -280,6 +297,12 @@ module hypothesis_triad (
           state <= IDLE;
         end
       endcase
+
+      // Restart from any step, because the hypothesis unit abandons the solve of a rejected draw
+      if (start) begin
+        state <= DIFFERENCE;
+        step  <= '0;
+      end
     end
   end
 
@@ -306,18 +329,14 @@ module hypothesis_triad (
     end
   end
 
-  // Shift to 16 bits
+  // Shift to 16 bits. With 15 zeros appended, one right shift by shift + 15 covers both directions.
   always_ff @(posedge clk) begin
     if (state == WIDTH) begin
       shift <= $signed({1'b0, significant}) - 6'sd15;
     end
     if (state == SHIFT) begin
       for (int i = 0; i < 3; i++) begin
-        if (shift >= 0) begin
-          scaled[i] <= 16'(selected[i] >>> shift);
-        end else begin
-          scaled[i] <= 16'(selected[i] <<< (-shift));
-        end
+        scaled[i] <= 16'({selected[i], 15'd0} >> 5'(shift + 6'sd15));
       end
       case (vector)
         VECTOR_U: shift_u <= shift;
@@ -338,7 +357,7 @@ module hypothesis_triad (
 
   // Keep the roots, of u and v only the upper bits
   always_ff @(posedge clk) begin
-    if (state == ROOT && step == 5'd17) begin
+    if (state == ROOT && step == 5'd9) begin
       case (vector)
         VECTOR_U: half_root_u <= root[15:1];
         VECTOR_V: half_root_v <= root[15:1];
@@ -347,14 +366,20 @@ module hypothesis_triad (
     end
   end
 
-  // Sign the quotients
+  // Hold the divisor and signs, then sign the quotients, those of u while the solve has moved on to v
   always_ff @(posedge clk) begin
-    if (state == DIVIDE && step == 5'd16) begin
+    if (divide_load) begin
+      divide_root <= root;
       for (int i = 0; i < 3; i++) begin
-        if (vector == VECTOR_U) begin
-          e1[i] <= scaled[i][15] ? -$signed({1'b0, quotient[i]}) : $signed({1'b0, quotient[i]});
+        divide_negative[i] <= scaled[i][15];
+      end
+    end
+    if (divide_ending) begin
+      for (int i = 0; i < 3; i++) begin
+        if (state != DIVIDE) begin
+          e1[i] <= divide_negative[i] ? -$signed({1'b0, quotient[i]}) : $signed({1'b0, quotient[i]});
         end else begin
-          e3[i] <= scaled[i][15] ? -$signed({1'b0, quotient[i]}) : $signed({1'b0, quotient[i]});
+          e3[i] <= divide_negative[i] ? -$signed({1'b0, quotient[i]}) : $signed({1'b0, quotient[i]});
         end
       end
     end

@@ -64,14 +64,17 @@ module hypothesis_unit (
   logic signed [15:0] operand_a;
   logic signed [15:0] operand_b;
   logic signed [31:0] product;
-  logic        edge_frame;
   logic [1:0]  edge_index;
-  logic [1:0]  edge_component;
+  logic [28:0] edge_gap [3];
+  logic [27:0] edge_back [3];
 
   logic                  triad_start;
-  logic                  source_done;
+  logic                  triad_frame;
+  logic [2:0][12:0]      triad_point [3];
+  logic                  triad_done;
+  logic                  triad_degenerate;
+  logic [2:0][2:0][15:0] triad_axes;
   logic                  source_degenerate;
-  logic                  target_degenerate;
   logic [2:0][2:0][15:0] source_axes;
   logic [2:0][2:0][15:0] target_axes;
 
@@ -135,32 +138,44 @@ module hypothesis_unit (
     operand_b <= multiplier_b;
   end
 
-  // Solve both triads together
-  assign triad_start = state == TRIAD && step == 5'd0;
+  // Solve the source triad beside the edge tests, then the target triad. A rejected draw leaves the triad
+  // running, and the next start restarts it.
+  assign triad_start = (state == READ && step == 5'd5) || (state == TRIAD && triad_done && !triad_frame);
 
-  hypothesis_triad u_source_triad (
+  // Switch to the target frame
+  always_ff @(posedge clk) begin
+    if (state != TRIAD) begin
+      triad_frame <= 1'b0;
+    end else if (triad_done) begin
+      triad_frame <= 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_triad_point
+    assign triad_point[k] = triad_frame ? row[k][77:39] : row[k][38:0];
+  end
+
+  hypothesis_triad u_triad (
     .clk        (clk),
     .rst        (rst),
     .start      (triad_start),
-    .point_a    (row[0][38:0]),
-    .point_b    (row[1][38:0]),
-    .point_c    (row[2][38:0]),
-    .done       (source_done),
-    .degenerate (source_degenerate),
-    .axes       (source_axes)
+    .point_a    (triad_point[0]),
+    .point_b    (triad_point[1]),
+    .point_c    (triad_point[2]),
+    .done       (triad_done),
+    .degenerate (triad_degenerate),
+    .axes       (triad_axes)
   );
 
-  hypothesis_triad u_target_triad (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (triad_start),
-    .point_a    (row[0][77:39]),
-    .point_b    (row[1][77:39]),
-    .point_c    (row[2][77:39]),
-    .done       (),
-    .degenerate (target_degenerate),
-    .axes       (target_axes)
-  );
+  // Keep the source triad while the target one is solved
+  always_ff @(posedge clk) begin
+    if (state == TRIAD && triad_done && !triad_frame) begin
+      source_axes       <= triad_axes;
+      source_degenerate <= triad_degenerate;
+    end
+  end
+
+  assign target_axes = triad_axes;
 
   // Decode the step
   assign square_term      = step - 5'd4;
@@ -177,41 +192,24 @@ module hypothesis_unit (
   assign rotation_term    = step - 5'd3;
   assign translation_term = step - 5'd3;
 
-  // Pick the edge ends for this step
+  // Pick the edge ends. The rows turn by one coordinate a step, so each edge takes six steps from the bottom field.
+  assign edge_index = step < 5'd6 ? 2'd0 : step < 5'd12 ? 2'd1 : 2'd2;
+
   always_comb begin
     case (edge_index)
       2'd0: begin
-        edge_end   = coordinate(row[1], edge_frame, edge_component);
-        edge_begin = coordinate(row[0], edge_frame, edge_component);
+        edge_end   = $signed(row[1][12:0]);
+        edge_begin = $signed(row[0][12:0]);
       end
       2'd1: begin
-        edge_end   = coordinate(row[2], edge_frame, edge_component);
-        edge_begin = coordinate(row[1], edge_frame, edge_component);
+        edge_end   = $signed(row[2][12:0]);
+        edge_begin = $signed(row[1][12:0]);
       end
       default: begin
-        edge_end   = coordinate(row[0], edge_frame, edge_component);
-        edge_begin = coordinate(row[2], edge_frame, edge_component);
+        edge_end   = $signed(row[0][12:0]);
+        edge_begin = $signed(row[2][12:0]);
       end
     endcase
-  end
-
-  // Count component, edge and frame of the edge difference
-  always_ff @(posedge clk) begin
-    if (state != EDGE) begin
-      edge_frame     <= 1'b0;
-      edge_index     <= '0;
-      edge_component <= '0;
-    end else if (edge_component == 2'd2) begin
-      edge_component <= '0;
-      if (edge_index == 2'd2) begin
-        edge_index <= '0;
-        edge_frame <= 1'b1;
-      end else begin
-        edge_index <= edge_index + 2'd1;
-      end
-    end else begin
-      edge_component <= edge_component + 2'd1;
-    end
   end
 
   // Select multiplier operands
@@ -299,9 +297,9 @@ module hypothesis_unit (
           end
         end
         TRIAD: begin
-          if (source_done) begin
+          if (triad_done && triad_frame) begin
             step <= '0;
-            if (source_degenerate || target_degenerate) begin
+            if (source_degenerate || triad_degenerate) begin
               state <= ADVANCE;
             end else begin
               state <= WAIT;
@@ -369,7 +367,7 @@ module hypothesis_unit (
           rejecting <= short_edge || tolerance_fail || tolerance_exceeded;
         end
         TRIAD: begin
-          rejecting <= source_degenerate || target_degenerate;
+          rejecting <= source_degenerate || triad_degenerate;
         end
         WAIT: begin
           rejecting <= 1'b0;
@@ -409,9 +407,24 @@ module hypothesis_unit (
     if (state == READ && step >= 5'd3) begin
       row[2'(step - 5'd3)] <= target_descriptor_rdata[77:0];
     end
+
+    // Turn the rows three times round during the edge steps, which leaves them as read
+    if (state == EDGE && step <= 5'd17) begin
+      for (int k = 0; k < 3; k++) begin
+        row[k] <= {row[k][12:0], row[k][77:13]};
+      end
+    end
   end
 
-  // Square the edges, source then target
+  // Compare source and target of each edge, which lie in the squares from 5 down to 0 in pairs
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      edge_gap[k]  = {1'b0, square[5 - 2 * k]} - {1'b0, square[4 - 2 * k]};
+      edge_back[k] = square[4 - 2 * k] - square[5 - 2 * k];
+    end
+  end
+
+  // Square the edges, source and target of each edge in turn, shifting each into square 0
   always_ff @(posedge clk) begin
     if (state == EDGE) begin
       difference <= 14'(edge_end) - 14'(edge_begin);
@@ -420,13 +433,18 @@ module hypothesis_unit (
       case (square_term % 5'd3)
         5'd0: hold <= product;
         5'd1: hold <= hold + product;
-        default: square[3'(square_term / 5'd3)] <= 28'(hold + product);
+        default: begin
+          square[0] <= 28'(hold + product);
+          for (int k = 1; k < 6; k++) begin
+            square[k] <= square[k - 1];
+          end
+        end
       endcase
     end
     if (state == TOLERANCE && step == 5'd0) begin
       for (int k = 0; k < 3; k++) begin
-        square[k]     <= square[k] > square[k + 3] ? square[k] - square[k + 3] : square[k + 3] - square[k];
-        square[k + 3] <= square[k] > square[k + 3] ? square[k] : square[k + 3];
+        square[k]     <= edge_gap[k][28] ? edge_back[k] : edge_gap[k][27:0];
+        square[k + 3] <= edge_gap[k][28] ? square[4 - 2 * k] : square[5 - 2 * k];
       end
     end
     if (state == TOLERANCE && step >= 5'd4 && step <= 5'd9) begin
@@ -438,16 +456,17 @@ module hypothesis_unit (
     end
   end
 
-  // Test edge lengths
+  // Test each squared edge in the cycle after it is written, then the tolerance
   always_ff @(posedge clk) begin
+    if (state == READ) begin
+      short_edge <= 1'b0;
+    end else if (((state == EDGE && step >= 5'd7 && square_term % 5'd3 == 5'd0)
+                  || (state == TOLERANCE && step == 5'd0))
+                 && square[0] < {12'd0, cfg_min_edge}) begin
+      short_edge <= 1'b1;
+    end
     if (state == TOLERANCE && step == 5'd0) begin
-      short_edge     <= 1'b0;
       tolerance_fail <= 1'b0;
-      for (int k = 0; k < 6; k++) begin
-        if (square[k] < {12'd0, cfg_min_edge}) begin
-          short_edge <= 1'b1;
-        end
-      end
     end
     if (state == TOLERANCE && (step == 5'd6 || step == 5'd8) && tolerance_exceeded) begin
       tolerance_fail <= 1'b1;

@@ -47,14 +47,13 @@ module scoring_pipeline (
   logic [STAGES-1:0] tag_epoch;
   logic pipeline_busy;
 
-  // Poses in use
+  // Pose in use
   logic [8:0][15:0] active_rotation;
   logic [2:0][15:0] active_translation;
   logic [11:0]      active_hypothesis;
-  logic [8:0][15:0] previous_rotation;
-  logic [2:0][15:0] previous_translation;
-  logic [11:0]      previous_hypothesis;
-  logic             previous_holds;
+  logic             fresh;
+  logic [8:0][15:0] rotation;
+  logic [2:0][15:0] translation;
 
   // Datapath
   logic signed [12:0] source [3];
@@ -77,7 +76,7 @@ module scoring_pipeline (
   logic       abort;
   logic       complete;
   logic       win;
-  logic       load;
+  logic       take;
 
   assign correspondence_we    = 1'b0;
   assign correspondence_wdata = '0;
@@ -98,7 +97,7 @@ module scoring_pipeline (
       if (begin_issue) begin
         claimed     <= 1'b1;
         issue_epoch <= !issue_epoch;
-      end else if (load) begin
+      end else if (take) begin
         claimed <= 1'b0;
       end
     end
@@ -127,19 +126,29 @@ module scoring_pipeline (
 
   assign pipeline_busy = |tag_valid;
 
-  // Take the pending pose with the first read of its hypothesis. The pose before it is kept, because its
-  // hypothesis can still be deciding. The solver needs over 40 cycles to write the next pose, so two suffice.
-  assign load            = tag_valid[1] && tag_first[1];
-  assign candidate_taken = load;
+  // Take the pending pose when the first read of its hypothesis is one stage from its decision. By then the
+  // hypothesis before it has decided, so the best is always copied from the pose in use. Both selects come from
+  // flops a stage early, because each drives over 190 bits.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      take  <= 1'b0;
+      fresh <= 1'b0;
+    end else begin
+      take  <= tag_valid[STAGES-3] && tag_first[STAGES-3];
+      fresh <= |(tag_valid[STAGES-3:1] & tag_first[STAGES-3:1]);
+    end
+  end
+
+  // Read the pose from the solver's buffer until the take. The buffer holds while candidate_valid is high.
+  assign candidate_taken = take;
+  assign rotation        = fresh ? candidate_rotation : active_rotation;
+  assign translation     = fresh ? candidate_translation : active_translation;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      active_rotation      <= candidate_rotation;
-      active_translation   <= candidate_translation;
-      active_hypothesis    <= candidate_hypothesis;
-      previous_rotation    <= active_rotation;
-      previous_translation <= active_translation;
-      previous_hypothesis  <= active_hypothesis;
+    if (take) begin
+      active_rotation    <= candidate_rotation;
+      active_translation <= candidate_translation;
+      active_hypothesis  <= candidate_hypothesis;
     end
   end
 
@@ -159,7 +168,7 @@ module scoring_pipeline (
   for (genvar entry = 0; entry < 9; entry++) begin : g_entry
     scoring_product u_product (
       .clk         (clk),
-      .coefficient ($signed(active_rotation[entry])),
+      .coefficient ($signed(rotation[entry])),
       .coordinate  (source[entry % 3]),
       .sum         (product_sum[entry]),
       .carry       (product_carry[entry])
@@ -172,7 +181,7 @@ module scoring_pipeline (
 
     // Subtract the target from the translation
     always_ff @(posedge clk) begin
-      offset[i] <= 17'($signed(active_translation[i])) - 17'(target[i]);
+      offset[i] <= 17'($signed(translation[i])) - 17'(target[i]);
     end
 
     // Reduce the three products and the offset, with the rounding half at bit 13
@@ -232,18 +241,10 @@ module scoring_pipeline (
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      open           <= 1'b0;
-      previous_holds <= 1'b0;
-    end else begin
-      if (counting) begin
-        open      <= !complete;
-        potential <= potential_next;
-      end
-      if (load) begin
-        previous_holds <= counting ? !complete : open;
-      end else if (complete) begin
-        previous_holds <= 1'b0;
-      end
+      open <= 1'b0;
+    end else if (counting) begin
+      open      <= !complete;
+      potential <= potential_next;
     end
   end
 
@@ -258,9 +259,9 @@ module scoring_pipeline (
       pose_hypothesis  <= '0;
       pose_valid       <= 1'b0;
     end else if (win) begin
-      pose_rotation    <= previous_holds ? previous_rotation : active_rotation;
-      pose_translation <= previous_holds ? previous_translation : active_translation;
-      pose_hypothesis  <= previous_holds ? previous_hypothesis : active_hypothesis;
+      pose_rotation    <= active_rotation;
+      pose_translation <= active_translation;
+      pose_hypothesis  <= active_hypothesis;
       pose_inliers     <= potential_next;
       pose_valid       <= 1'b1;
     end

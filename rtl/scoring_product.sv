@@ -12,7 +12,8 @@ module scoring_product (
   logic [31:0] level_sum [6];
   logic [31:0] level_carry [6];
 
-  // Form radix-4 Booth partial products. Each negated one gets its carry-in from the last operand.
+  // Form radix-4 Booth partial products. Each negated one gets its carry-in from the last operand. Each sign
+  // bit is inverted in place of a sign extension, and the last operand carries the constant that this needs.
   always_comb begin
     logic [14:0] digits;
     logic        one;
@@ -20,7 +21,7 @@ module scoring_product (
     logic        negative;
     logic signed [17:0] magnitude;
     digits     = {coordinate[12], coordinate, 1'b0};
-    operand[7] = '0;
+    operand[7] = 32'hD556_0000;
     for (int k = 0; k < 7; k++) begin
       one      = digits[2 * k + 1] ^ digits[2 * k];
       two      = (digits[2 * k + 2] && !digits[2 * k + 1] && !digits[2 * k])
@@ -33,7 +34,7 @@ module scoring_product (
       end else begin
         magnitude = '0;
       end
-      operand[k]        = 32'($signed(magnitude ^ {18{negative}})) << (2 * k);
+      operand[k]        = 32'({!(magnitude[17] ^ negative), magnitude[16:0] ^ {17{negative}}}) << (2 * k);
       operand[7][2 * k] = negative;
     end
   end

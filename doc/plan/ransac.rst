@@ -52,10 +52,10 @@ increments ``rejected_count`` and takes no scoring pass.
 Triads
 ~~~~~~
 
-Each frame gets an orthonormal triad in Q1.14 from its own three points. The
-source and target triads are computed at the same time by two instances of
-``hypothesis_triad``. With ``u = b - a`` and ``v = c - a`` (14 bits), the
-cross product ``n = u x v`` is formed exactly (28 bits).
+Each frame gets an orthonormal triad in Q1.14 from its own three points. One
+instance of ``hypothesis_triad`` computes the source triad and then the target
+triad. With ``u = b - a`` and ``v = c - a`` (14 bits), the cross product
+``n = u x v`` is formed exactly (28 bits).
 
 A vector ``x`` is normalized as follows. Let ``w`` be the two's-complement
 width of its widest component (a value ``x`` needs ``bitlen(x) + 1`` bits when
@@ -131,9 +131,10 @@ Schedule
 The hypothesis unit works through a fixed sequence, so each outcome costs a
 fixed number of cycles. It shares one 16 x 16 two-stage multiplier
 (``hypothesis_multiplier``, radix-4 Booth with a carry-save register) between
-the draw, the squared edges, the tolerance products and the pose. Each triad
-has its own multiplier, a square root (``hypothesis_root``, one bit per cycle)
-and three dividers (``hypothesis_divider``, one quotient bit per cycle).
+the draw, the squared edges, the tolerance products and the pose. The triad
+has a multiplier of its own, a square root (``hypothesis_root``, two bits per
+cycle) and three dividers (``hypothesis_divider``, one quotient bit per
+cycle).
 
 =============================  ======  ===========================================
 step                           cycles  work
@@ -141,9 +142,9 @@ step                           cycles  work
 draw                           7       48 LFSR steps and three index products
 repeat test                    1       compare the indices
 triple read                    6       three target descriptor rows
-squared edges                  22      18 squares
-edge tests                     11      minimum edge and three tolerance products
-triads                         131     both frames at the same time
+squared edges                  22      18 squares, source triad under way
+edge tests                     11      three tolerance products
+triads                         143     rest of the source triad, target triad
 wait                           1 +     until the previous pose has been taken
 rotation                       30      27 products
 translation                    13      9 products
@@ -151,22 +152,44 @@ advance                        1       next hypothesis
 =============================  ======  ===========================================
 
 A draw with a repeated index therefore takes 9 cycles, one that fails the
-edge tests 48, and a degenerate one 179. An accepted one takes at least 223.
+edge tests 48, and a degenerate one 191. An accepted one takes at least 235.
 The multiplier operands of the hypothesis unit are registered, because they
 come through deep selects, so a product is ready three cycles after its
 operands are chosen.
 
+The triad starts on the source frame in the last cycle of the triple read,
+so that it runs beside the squared edges and the edge tests, and it starts
+again on the target frame in the cycle in which the source triad is done. The
+rotation reads the source triad from a copy. A draw that fails the edge tests
+leaves the triad running, and the next triple read restarts it. Each squared
+edge is compared with ``cfg_min_edge`` in the cycle after it is formed. From
+its start, the triad is done after 88 cycles:
+
+=============================  ======  ===========================================
+step                           cycles  work
+=============================  ======  ===========================================
+start                          1
+difference                     1       ``u`` and ``v``
+cross product                  8       ``n``, six products
+normalize ``u``, ``v``, ``n``  51      17 each: width, shift, three squares, root
+divide                         16      ``e3``, three components at a time
+cross product                  8       ``e2``, six products
+check                          3       degenerate test
+=============================  ======  ===========================================
+
+The division of ``u`` into ``e1`` also takes 16 cycles, and runs while ``v``
+is normalized.
+
 The scoring pipeline issues one correspondence address per cycle, with
-``ce`` and ``addr`` from flops. The pose of a hypothesis is taken from the
-buffer when its first read is captured, and the inlier decision is counted 9
-cycles after the address.
+``ce`` and ``addr`` from flops. The inlier decision is counted 9 cycles after
+the address.
 
 =====  ==================================================================
 cycle  stage
 =====  ==================================================================
 n      address issued
 n+1    macro read
-n+2    read data captured, pose taken with the first read of a hypothesis
+n+2    read data captured
 n+3    nine products ``R_ij * s_j`` as radix-4 Booth partial products,
        each reduced to a carry-save pair, and ``t_i - p_i``
 n+4    each row's three pairs, the offset and the rounding half reduced to
@@ -174,18 +197,20 @@ n+4    each row's three pairs, the offset and the rounding half reduced to
 n+5    pair added, fraction shifted out
 n+6    magnitude clamped
 n+7    squares
-n+8    sum compared with the threshold
+n+8    sum compared with the threshold, pose taken with the first read of
+       a hypothesis
 n+9    count, abort and best updated
 =====  ==================================================================
 
 When a hypothesis's last address is issued and the next pose is ready, the
-next hypothesis's first address follows in the next cycle. Because of this
-overlap, a hypothesis's decisions can still be in the pipeline after the next
-pose has been taken. The pipeline therefore keeps the taken pose and the one
-before it, and the best takes whichever belongs to the hypothesis that
-completes. Two poses are enough because the hypothesis unit needs at least 44
-cycles after a pose is taken to write the next one, while a hypothesis's last
-decision comes at most 6 cycles after the next pose is taken.
+next hypothesis's first address follows in the next cycle. The pipeline keeps
+one pose in use. Until a hypothesis's first read reaches cycle n+8, its
+products and offsets take the pose straight from the buffer, which the
+hypothesis unit leaves alone while ``candidate_valid`` is high. The pose is
+then copied and the buffer released. By that cycle the previous hypothesis
+has made its last decision, so the best is always copied from the pose in
+use. Because the hypothesis unit needs at least 44 cycles after a take to
+write the next pose, no two hypotheses read the buffer at the same time.
 
 The done pulse comes in the cycle after the hypothesis unit has finished, no
 pose is waiting and the pipeline is empty. With ``C < 3`` it comes 2 cycles
@@ -194,39 +219,41 @@ after start.
 Budget
 ~~~~~~
 
-With every triple accepted, the first pose is valid 223 cycles after start.
-An accepted hypothesis keeps the solver busy for 223 cycles, and its pose can
-be written only after the previous pose has been taken. For ``C >= 223`` the
-next pose is therefore ready before the current hypothesis's last address, and
-hypotheses run with no gap. The scoring phase then takes ``H * C + 234``
-cycles, which is 524,522 cycles for 2,048 hypotheses over 256
-correspondences, against the 530,000 of the plan. A rejected draw inside a
-run of accepted ones can cost a gap. In the clean self-registration of the
-unit test (60 of 2,048 draws rejected), the phase takes 509,677 cycles.
+With every triple accepted, the first pose is valid 235 cycles after start.
+An accepted hypothesis keeps the solver busy for 235 cycles, and its pose can
+be written only after the previous pose has been taken, 8 cycles after the
+previous hypothesis's first address. For ``C >= 235`` the next pose is
+therefore ready before the current hypothesis's last address, and hypotheses
+run with no gap. The scoring phase then takes ``H * C + 246`` cycles, which is
+524,534 cycles for 2,048 hypotheses over 256 correspondences, against the
+530,000 of the plan. A rejected draw inside a run of accepted ones can cost a
+gap. In the clean self-registration of the unit test (60 of 2,048 draws
+rejected), the phase takes 509,971 cycles.
 
 Size
 ~~~~
 
 The figures below come from a quick synthesis of ``scoring_unit`` alone with
-Yosys 0.69 (``read_slang``, ``synth``, ``dfflibmap`` and ``abc`` on the ASAP7
-RVT libraries at the slow corner), outside the project flow. They are
-estimates, and they are about three times the plan's 12,000 cells for the
-two units.
+Yosys 0.69 (``read_slang``, ``synth -flatten``, ``dfflibmap`` and ``abc -D
+889`` on the ASAP7 RVT libraries at the slow corner), outside the project
+flow. They are estimates, and they are about twice the plan's 12,000 cells
+for the two units. The parts come from a second run that keeps the
+hierarchy, so they add up to 27,282 rather than the flat total.
 
 ==========================================  ======  =====
 part                                        cells   flops
 ==========================================  ======  =====
-scoring pipeline, with its nine products    13,461  1,612
-one triad (two are used)                    6,427   776
-hypothesis unit less its two triads         8,864   1,032
-``scoring_unit``                            35,049  4,196
+scoring pipeline, with its nine products    12,344  1,400
+triad, with its multiplier, root, dividers  6,834   848
+hypothesis unit less the triad              8,104   1,118
+``scoring_unit``, flat                      26,441  3,336
 ==========================================  ======  =====
 
-The third row is the hypothesis unit's own synthesis (21,718 cells) less
-the two triads. The cell area of ``scoring_unit`` is 4,096 um2. The nine rotation products (``scoring_product``) take 771
-cells each. Most of the other flops hold the pose in its four places (the
-buffer, the pose in use, the one before it and the best), the three rows and
-squared edges of the draw, and the triad vectors.
+The cell area of ``scoring_unit`` is 3,169 um2. The nine rotation products
+(``scoring_product``) take 740 cells each. The pose is held in three places
+(the solver's buffer, the pose in use and the best), about 620 flops. Most of
+the other flops hold the three rows and squared edges of the draw, the triad
+vectors and the copy of the source triad.
 
 Ports
 ~~~~~
@@ -284,20 +311,22 @@ with the model, and checks that no row at or above ``C`` is read, that
 ================  ===  ===========  =====  ==========  ========  ==========
 case              C    hypotheses   abort  rejected    inliers   cycles
 ================  ===  ===========  =====  ==========  ========  ==========
-``clean``         256  2,048        0      60          256       509,677
-``clean_abort``   256  2,048        1      60          256       449,665
-``mixed``         256  512          0      390         160       46,104
-``mixed_abort``   256  512          1      390         160       46,104
-``small``         7    200          1      136         6         17,994
+``clean``         256  2,048        0      60          256       509,971
+``clean_abort``   256  2,048        1      60          256       473,929
+``mixed``         256  512          0      390         160       47,592
+``mixed_abort``   256  512          1      390         160       47,592
+``small``         7    200          1      136         6         18,762
+``short``         32   256          0      136         28        33,950
 ``count0`` to 2   0-2  64           0      0           0         2
-``count3``        3    64           0      45          3         4,647
+``count3``        3    64           0      45          3         4,875
 ================  ===  ===========  =====  ==========  ========  ==========
 
 ``clean`` is a frame of 256 points against a copy rotated by 0.35 rad about an
 oblique axis and moved by (180, -95, 40) cm, rounded to 1 cm. ``mixed``
 replaces three targets in eight with random points. ``small`` uses
-``cfg_min_edge = 0`` and ``count3`` uses ``cfg_seed = 0``. All nine cases
-pass. In ``clean_abort`` every hypothesis after the first ties at 256 and is
+``cfg_min_edge = 0`` and ``count3`` uses ``cfg_seed = 0``. ``short`` is 32
+points within 150 cm of the origin (60 cm in z) with ``cfg_min_edge = 4000``,
+and 50 of its draws fail the minimum edge. All ten cases pass. In ``clean_abort`` every hypothesis after the first ties at 256 and is
 dropped after 10 reads, so the solver sets the pace.
 
 Two further runs repeat a case after a reset in mid-run. ``reset_in_scoring``

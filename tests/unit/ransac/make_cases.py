@@ -26,15 +26,15 @@ def rotation_matrix(axis, angle):
             [z * x * (1 - c) - y * s, z * y * (1 - c) + x * s, c + z * z * (1 - c)]]
 
 
-def frame_pairs(count, outliers, seed):
+def frame_pairs(count, outliers, seed, spread=2000):
     """A frame against a moved copy of itself, with some targets replaced by random points"""
     generator = random.Random(seed)
     matrix = rotation_matrix((0.2, -0.3, 1.0), 0.35)
     shift = (180, -95, 40)
     pairs = []
     for item in range(count):
-        source = (generator.randint(-2000, 2000), generator.randint(-2000, 2000),
-                  generator.randint(-800, 800))
+        source = (generator.randint(-spread, spread), generator.randint(-spread, spread),
+                  generator.randint(-spread * 2 // 5, spread * 2 // 5))
         target = tuple(clamp(round(sum(matrix[i][j] * source[j] for j in range(3)) + shift[i]))
                        for i in range(3))
         if item % 8 < outliers:
@@ -87,6 +87,7 @@ def main():
     clean = frame_pairs(256, 0, 11)
     mixed = frame_pairs(256, 3, 12)
     small = frame_pairs(7, 1, 13)
+    tight = frame_pairs(32, 1, 14, spread=150)
 
     write_case(directory, 'clean', clean, common.Config())
     write_case(directory, 'clean_abort', clean, common.Config(early_abort=1))
@@ -94,6 +95,7 @@ def main():
     write_case(directory, 'mixed_abort', mixed, common.Config(hypothesis_count=512, early_abort=1))
     write_case(directory, 'small', small, common.Config(hypothesis_count=200, early_abort=1,
                                                         min_edge=0, seed=0x00C0FFEE))
+    write_case(directory, 'short', tight, common.Config(hypothesis_count=256, min_edge=4000))
     for count in range(4):
         write_case(directory, 'count%d' % count, clean[:count],
                    common.Config(hypothesis_count=64, seed=0 if count == 3 else 0x1ACE5EED))
