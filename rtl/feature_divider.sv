@@ -2,19 +2,13 @@
 
 module feature_divider (
     input  logic        clk,
-    input  logic        rst,
-
-    input  logic        in_valid,
     input  logic [17:0] sum,
     input  logic [17:0] total,
-
-    output logic        out_valid,
     output logic [6:0]  quotient
 );
 
     localparam int STEPS = 7;
 
-    logic [STEPS:0]             valid;
     logic [STEPS:0][25:0]       remainder;
     logic [STEPS:0][6:0]        partial;
     logic [18:0]                divisor;
@@ -24,14 +18,6 @@ module feature_divider (
 
     // Double the total for the divisor
     assign divisor = {total, 1'b0};
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            valid <= '0;
-        end else begin
-            valid <= {valid[STEPS-1:0], in_valid};
-        end
-    end
 
     // Start from 200 * sum + total
     always_ff @(posedge clk) begin
@@ -61,7 +47,6 @@ module feature_divider (
     end
 
     // Give 0 for a keypoint without neighbors
-    assign out_valid = valid[STEPS];
     assign quotient = total == 18'd0 ? 7'd0 : partial[STEPS];
 
 endmodule

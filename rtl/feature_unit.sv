@@ -25,10 +25,12 @@ module feature_unit (
     input  logic [255:0] source_descriptor_rdata
 );
 
-    localparam int TAG_BITS = 8;
-    localparam int TAG_FIRST = 7;
-    localparam int TAG_LAST = 6;
-    localparam int TAG_OWN = 5;
+    localparam int QUEUE_DEPTH = 9;
+    localparam int ENTRY_BITS = 54;
+    localparam int TAG_BITS = 3;
+    localparam int TAG_LAST = 2;
+    localparam int TAG_OWN = 1;
+    localparam int TAG_EMPTY = 0;
 
     typedef enum logic [2:0] {
         ISSUE_IDLE,
@@ -62,17 +64,30 @@ module feature_unit (
     logic [8:0]              rows_written;
 
     // item input
-    logic                    item_valid_r;
-    logic                    item_first_r;
-    logic                    item_last_r;
-    logic [9:0]              item_index_r;
-    logic [74:0]             item_point_r;
-    logic [4:0]              item_count_r;
-    logic [74:0]             source_point;
+    logic [38:0]             query_point;
+    logic signed [12:0]      normal_sum [3];
+    logic [2:0][8:0]         item_offset;
+    logic [2:0][7:0]         item_normal;
     logic                    expect_own;
     logic [4:0]              gathers_left;
     logic [15:0][9:0]        neighbor_list;
     logic [4:0]              neighbor_count;
+
+    // item queue
+    logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue;
+    logic [3:0]              queue_head;
+    logic [3:0]              queue_tail;
+    logic [3:0]              queue_count;
+    logic [ENTRY_BITS-1:0]   head;
+    logic                    head_own;
+    logic                    head_last;
+    logic                    head_first;
+    logic                    phase;
+    logic [3:0]              end_gap;
+    logic                    pop_query;
+    logic                    pop_pair;
+    logic                    pop;
+    logic [23:0]             source_normal;
 
     // pair pipeline output
     logic                    pair_valid;
@@ -84,13 +99,16 @@ module feature_unit (
     logic                    end_pending;
     logic                    end_own;
     logic [4:0]              end_count;
+    logic [4:0]              pair_total;
 
     // histograms
     logic [2:0][10:0][4:0]   counts;
     logic                    own_waiting;
     logic [4:0]              own_count;
     logic                    own_load;
+    logic                    neighbor_load;
     logic                    snapshot_load;
+    logic                    snapshot_replace;
     logic [2:0][10:0][4:0]   snapshot;
     logic [12:0]             snapshot_weight;
     logic [2:0][17:0]        snapshot_product;
@@ -108,14 +126,9 @@ module feature_unit (
     logic                    normalize_start;
     logic                    normalizing;
     logic [5:0]              normalize_step;
-    logic [17:0]             normalize_total;
-    logic                    collecting;
-    logic                    quotient_valid;
+    logic                    normalized;
     logic [6:0]              quotient;
-    logic [5:0]              collected;
     logic [230:0]            row_bins;
-    logic [9:0]              row_index;
-    logic [7:0]              row_address;
 
     // Clamp the keypoint count to the descriptor rows
     assign keypoint_total = keypoint_count > 9'd256 ? 9'd256 : keypoint_count;
@@ -242,35 +255,37 @@ module feature_unit (
         end else begin
             source_descriptor_ce <= write_pending || (read_pending && !source_descriptor_ce);
             source_descriptor_we <= write_pending;
-            source_descriptor_addr <= write_pending ? row_address : read_row;
+            source_descriptor_addr <= write_pending ? sums_row : read_row;
             read_stage1 <= source_descriptor_ce && !source_descriptor_we;
             read_stage2 <= read_stage1;
         end
     end
 
-    assign source_descriptor_wdata = {15'd0, row_index, row_bins};
-
-    // Register the items
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            item_valid_r <= 1'b0;
-        end else begin
-            item_valid_r <= item_valid;
+    // Write the bins from the low bits of the sums
+    always_comb begin
+        for (int feature = 0; feature < 3; feature++) begin
+            for (int bin = 0; bin < 11; bin++) begin
+                row_bins[7*(11*feature+bin) +: 7] = sums[feature][bin][6:0];
+            end
         end
     end
 
+    assign source_descriptor_wdata = {15'd0, sums_index, row_bins};
+
+    // Keep the coordinates of the query in flight
     always_ff @(posedge clk) begin
-        item_first_r <= item_first;
-        item_last_r <= item_last;
-        item_index_r <= item_index;
-        item_point_r <= item_point;
-        item_count_r <= item_count;
+        if (item_valid && item_first) begin
+            query_point <= item_point[38:0];
+        end
     end
 
-    // Keep the query point of the gather in flight
-    always_ff @(posedge clk) begin
-        if (item_valid_r && item_first_r) begin
-            source_point <= item_point_r;
+    // Form the offset and round the normal of each item. Only the low 9 bits of the offset are
+    // kept, because no neighbor lies more than 255 cm from its query.
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            item_offset[i] = item_point[13*i +: 9] - query_point[13*i +: 9];
+            normal_sum[i] = signed'({item_point[39+12*i+11], item_point[39+12*i +: 12]}) + 13'sd16;
+            item_normal[i] = normal_sum[i][12:5];
         end
     end
 
@@ -279,11 +294,11 @@ module feature_unit (
         if (rst || (start && !running)) begin
             expect_own <= 1'b1;
             gathers_left <= 5'd0;
-        end else if (item_valid_r && item_last_r) begin
+        end else if (item_valid && item_last) begin
             if (expect_own) begin
-                gathers_left <= item_count_r;
-                expect_own <= item_count_r == 5'd0;
-                neighbor_count <= item_count_r;
+                gathers_left <= item_count;
+                expect_own <= item_count == 5'd0;
+                neighbor_count <= item_count;
             end else begin
                 gathers_left <= gathers_left - 5'd1;
                 expect_own <= gathers_left == 5'd1;
@@ -293,25 +308,83 @@ module feature_unit (
 
     // Collect the keypoint's neighbor list
     always_ff @(posedge clk) begin
-        if (item_valid_r && !item_first_r && expect_own) begin
-            neighbor_list <= {neighbor_list[14:0], item_index_r};
+        if (item_valid && !item_first && expect_own) begin
+            neighbor_list <= {neighbor_list[14:0], item_index};
+        end
+    end
+
+    // Queue the items, since the gather delivers up to one a cycle and a pair takes two
+    always_ff @(posedge clk) begin
+        if (item_valid) begin
+            queue[queue_tail] <= {expect_own, item_last, item_first, item_normal, item_offset};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            queue_head <= 4'd0;
+            queue_tail <= 4'd0;
+            queue_count <= 4'd0;
+        end else begin
+            if (item_valid) begin
+                queue_tail <= queue_tail == 4'(QUEUE_DEPTH - 1) ? 4'd0 : queue_tail + 4'd1;
+            end
+            if (pop) begin
+                queue_head <= queue_head == 4'(QUEUE_DEPTH - 1) ? 4'd0 : queue_head + 4'd1;
+            end
+            queue_count <= queue_count + 4'(item_valid) - 4'(pop);
+        end
+    end
+
+    assign head = queue[queue_head];
+    assign head_own = head[53];
+    assign head_last = head[52];
+    assign head_first = head[51];
+
+    // Take a query item at once, and start a pair only on phase 0 and only 13 cycles or more after the
+    // previous end of a gather. The shared units of the pair pipeline rely on the fixed phase, and the
+    // end spacing leaves the snapshot time to be added.
+    assign pop_query = queue_count != 4'd0 && head_first && !head_last;
+    assign pop_pair = queue_count != 4'd0 && (!head_first || head_last) && !phase
+                      && (!head_last || end_gap == 4'd0);
+    assign pop = pop_query || pop_pair;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            phase <= 1'b0;
+            end_gap <= 4'd0;
+        end else begin
+            phase <= !phase;
+            if (pop_pair && head_last) begin
+                end_gap <= 4'd12;
+            end else if (end_gap != 4'd0) begin
+                end_gap <= end_gap - 4'd1;
+            end
+        end
+    end
+
+    // Keep the rounded normal of the query whose pairs are leaving the queue
+    always_ff @(posedge clk) begin
+        if (pop_query) begin
+            source_normal <= head[50:27];
         end
     end
 
     feature_pair #(
         .TAG_BITS (TAG_BITS)
     ) u_pair (
-        .clk          (clk),
-        .rst          (rst),
-        .in_valid     (item_valid_r),
-        .in_tag       ({item_first_r, item_last_r, expect_own, item_count_r}),
-        .source_point (source_point),
-        .target_point (item_point_r),
-        .out_valid    (pair_valid),
-        .out_tag      (pair_tag),
-        .alpha_bin    (alpha_bin),
-        .phi_bin      (phi_bin),
-        .theta_bin    (theta_bin)
+        .clk           (clk),
+        .rst           (rst),
+        .in_valid      (pop_pair),
+        .in_tag        ({head_last, head_own, head_first}),
+        .offset        (head[26:0]),
+        .source_normal (source_normal),
+        .target_normal (head[50:27]),
+        .out_valid     (pair_valid),
+        .out_tag       (pair_tag),
+        .alpha_bin     (alpha_bin),
+        .phi_bin       (phi_bin),
+        .theta_bin     (theta_bin)
     );
 
     assign pair_bin[0] = alpha_bin;
@@ -327,21 +400,31 @@ module feature_unit (
         end
     end
 
+    // Count the pairs of the gather that is leaving the pipeline
     always_ff @(posedge clk) begin
-        end_own <= pair_tag[TAG_OWN];
-        end_count <= pair_tag[4:0];
+        if (rst) begin
+            pair_total <= 5'd0;
+        end else if (pair_valid) begin
+            pair_total <= pair_tag[TAG_LAST] ? 5'd0 : pair_total + 5'd1;
+        end
     end
 
-    assign snapshot_load = end_pending && !end_own;
+    always_ff @(posedge clk) begin
+        end_own <= pair_tag[TAG_OWN];
+        end_count <= pair_total + 5'(!pair_tag[TAG_EMPTY]);
+    end
+
+    assign neighbor_load = end_pending && !end_own;
     assign own_load = own_waiting && !sums_loaded;
+    assign snapshot_load = neighbor_load || own_load;
 
     // Count the pairs of the gather in flight
     always_ff @(posedge clk) begin
         if (rst) begin
             counts <= '0;
-        end else if (snapshot_load || own_load) begin
+        end else if (snapshot_load) begin
             counts <= '0;
-        end else if (pair_valid && !pair_tag[TAG_FIRST]) begin
+        end else if (pair_valid && !pair_tag[TAG_EMPTY]) begin
             for (int feature = 0; feature < 3; feature++) begin
                 for (int bin = 0; bin < 11; bin++) begin
                     if (pair_bin[feature] == 4'(bin)) begin
@@ -364,13 +447,15 @@ module feature_unit (
         end
     end
 
-    // Copy a neighbor's counts and weight them into the sums over 12 cycles
+    // Copy the counts and weight them into the sums over 12 cycles. The keypoint's own counts take the
+    // same path with a weight of 4096 and replace the previous keypoint's bins.
     always_ff @(posedge clk) begin
         if (rst || (start && !running)) begin
             snapshot_busy <= 1'b0;
         end else if (snapshot_load) begin
             snapshot_busy <= 1'b1;
             snapshot_step <= 4'd0;
+            snapshot_replace <= own_load;
         end else if (snapshot_busy) begin
             snapshot_step <= snapshot_step + 4'd1;
             if (snapshot_step == 4'd11) begin
@@ -385,37 +470,34 @@ module feature_unit (
     always_ff @(posedge clk) begin
         if (snapshot_load) begin
             snapshot <= counts;
-            snapshot_weight <= reciprocal(end_count);
-        end else if (snapshot_busy) begin
+            snapshot_weight <= own_load ? 13'd4096 : reciprocal(end_count);
+        end else begin
             for (int feature = 0; feature < 3; feature++) begin
                 snapshot[feature] <= {5'd0, snapshot[feature][10:1]};
-                snapshot_product[feature] <= 18'(snapshot[feature][0]) * 18'(snapshot_weight);
             end
+        end
+        for (int feature = 0; feature < 3; feature++) begin
+            snapshot_product[feature] <= 18'(snapshot[feature][0]) * 18'(snapshot_weight);
         end
     end
 
-    // Load, weight and drain the sums
+    // Weight and drain the sums
     always_ff @(posedge clk) begin
-        if (own_load) begin
+        if (snapshot_adding) begin
             for (int feature = 0; feature < 3; feature++) begin
-                for (int bin = 0; bin < 11; bin++) begin
-                    sums[feature][bin] <= {1'b0, counts[feature][bin], 12'd0};
-                end
-            end
-        end else if (snapshot_adding) begin
-            for (int feature = 0; feature < 3; feature++) begin
-                sums[feature] <= {sums[feature][0] + snapshot_product[feature], sums[feature][10:1]};
+                sums[feature] <= {(snapshot_replace ? 18'd0 : sums[feature][0]) + snapshot_product[feature],
+                                  sums[feature][10:1]};
             end
         end else if (normalizing) begin
             sums[0] <= {sums[1][0], sums[0][10:1]};
             sums[1] <= {sums[2][0], sums[1][10:1]};
-            sums[2] <= {sums[0][0], sums[2][10:1]};
+            sums[2] <= {18'(quotient), sums[2][10:1]};
         end
     end
 
     // Track the gathers that still owe counts to the sums
     assign normalize_start = sums_loaded && sums_pending == 5'd0 && !snapshot_busy && !normalizing
-                             && !collecting;
+                             && !normalized;
 
     always_ff @(posedge clk) begin
         if (rst || (start && !running)) begin
@@ -427,69 +509,54 @@ module feature_unit (
             sums_row <= keypoint_row[7:0];
             total <= {1'b0, own_count, 12'd0};
         end else begin
-            if (snapshot_load) begin
+            if (neighbor_load) begin
                 total <= total + 18'(weighted_count(end_count));
             end
-            if (snapshot_busy && snapshot_step == 4'd11) begin
+            if (snapshot_busy && snapshot_step == 4'd11 && !snapshot_replace) begin
                 sums_pending <= sums_pending - 5'd1;
             end
-            if (normalizing && normalize_step == 6'd32) begin
+            if (source_descriptor_ce && source_descriptor_we) begin
                 sums_loaded <= 1'b0;
             end
         end
     end
 
-    // Send the 33 sums through the divider
+    // Send the 33 sums through the divider and shift the quotients in behind them. The chain shifts 41
+    // times, because each quotient appears 8 cycles after its sum, so bin 0 ends at the head.
     always_ff @(posedge clk) begin
         if (rst || (start && !running)) begin
             normalizing <= 1'b0;
-            collecting <= 1'b0;
+            normalized <= 1'b0;
             write_pending <= 1'b0;
             rows_written <= 9'd0;
         end else begin
             if (normalize_start) begin
                 normalizing <= 1'b1;
-                collecting <= 1'b1;
                 normalize_step <= 6'd0;
-                normalize_total <= total;
-                row_index <= sums_index;
-                row_address <= sums_row;
             end else if (normalizing) begin
                 normalize_step <= normalize_step + 6'd1;
-                if (normalize_step == 6'd32) begin
+                if (normalize_step == 6'd40) begin
                     normalizing <= 1'b0;
+                    normalized <= 1'b1;
+                    write_pending <= 1'b1;
                 end
-            end
-            if (quotient_valid && collected == 6'd32) begin
-                write_pending <= 1'b1;
             end
             if (write_pending) begin
                 write_pending <= 1'b0;
-                collecting <= 1'b0;
                 rows_written <= rows_written + 9'd1;
+            end
+            if (own_load) begin
+                normalized <= 1'b0;
             end
         end
     end
 
     feature_divider u_divider (
-        .clk       (clk),
-        .rst       (rst),
-        .in_valid  (normalizing),
-        .sum       (sums[0][0]),
-        .total     (normalize_total),
-        .out_valid (quotient_valid),
-        .quotient  (quotient)
+        .clk      (clk),
+        .sum      (sums[0][0]),
+        .total    (total),
+        .quotient (quotient)
     );
-
-    // Shift the bins into the row, bin 0 ending lowest
-    always_ff @(posedge clk) begin
-        if (normalize_start) begin
-            collected <= 6'd0;
-        end else if (quotient_valid) begin
-            row_bins <= {quotient, row_bins[230:7]};
-            collected <= collected + 6'd1;
-        end
-    end
 
     function automatic logic [12:0] reciprocal(input logic [4:0] count);
         case (count)
@@ -527,5 +594,8 @@ module feature_unit (
 
     // A neighbor gather must not end while the previous one is still being weighted
     assert property (@(posedge clk) disable iff (rst) !(snapshot_load && snapshot_busy));
+
+    // The queue must never overflow
+    assert property (@(posedge clk) disable iff (rst) !(item_valid && queue_count == 4'(QUEUE_DEPTH) && !pop));
 
 endmodule

@@ -63,6 +63,7 @@ module feature_tb;
     bit    pending_last [$];
     int    pending_count [$];
     int    pause_seed = 7;
+    bit    paused = 1'b0;
 
     assign query_ready = !rst && walk_left == 0;
 
@@ -97,9 +98,15 @@ module feature_tb;
                 end
             end
 
-            // emit one item a cycle, with an occasional pause of a cycle
+            // emit one item a cycle, pausing for a cycle at most once between the items of a query
             pause_seed = (pause_seed * 1103515245 + 12345) & 32'h7fffffff;
-            if (pending_at.size() > 0 && pending_at[0] <= cycle + 1 && (pause_seed % 11) != 0) begin
+            if (pending_at.size() > 0 && pending_at[0] <= cycle + 1 && !pending_first[0] && !paused
+                    && (pause_seed % 11) == 0) begin
+                paused = 1'b1;
+            end else if (pending_at.size() > 0 && pending_at[0] <= cycle + 1) begin
+                if (pending_first[0]) begin
+                    paused = 1'b0;
+                end
                 item_valid <= 1'b1;
                 item_first <= pending_first[0];
                 item_last <= pending_last[0];

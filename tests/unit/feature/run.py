@@ -14,10 +14,12 @@ import common  # noqa: E402
 import feature  # noqa: E402
 import gather  # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "feature", "unit")
+BUILD = os.path.abspath(sys.argv[1]) if len(sys.argv) > 1 else os.path.join(ROOT, "build", "feature", "unit")
 SOURCES = ["rtl/feature_unit.sv", "rtl/feature_pair.sv", "rtl/feature_divider.sv",
            "tests/unit/feature/feature_tb.sv"]
 RECORD = 19
+SHORTEST_GATHER = 33
+LONGEST_GATHER = 64
 
 
 def load(points, config):
@@ -79,7 +81,24 @@ def frame_dense(rng):
     return config, points, 2500
 
 
-FRAMES = [("random", frame_random), ("wide", frame_wide), ("dense", frame_dense)]
+def frame_short(rng):
+    # typical neighbor counts, served by the fastest gather the grid gather allows
+    config = common.Config()
+    points = [point(rng, rng.randrange(-500, 500), rng.randrange(-500, 500), rng.randrange(-200, 200),
+                    int(index % 16 == 5)) for index in range(1024)]
+    return config, points, 1500
+
+
+def frame_slow(rng):
+    # nearly every point has 16 neighbors, served by the slowest gather
+    config = common.Config(radius=100)
+    points = [point(rng, rng.randrange(-150, 150), rng.randrange(-150, 150), rng.randrange(-80, 80),
+                    int(index % 32 == 9)) for index in range(1024)]
+    return config, points, 0
+
+
+FRAMES = [("random", frame_random, None), ("wide", frame_wide, None), ("dense", frame_dense, None),
+          ("short", frame_short, SHORTEST_GATHER), ("slow", frame_slow, LONGEST_GATHER)]
 
 
 def point_word(value):
@@ -97,7 +116,7 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def write_frame(name, config, points, memories, abort_after):
+def write_frame(name, config, points, memories, abort_after, gather_period):
     folder = os.path.join(BUILD, name)
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "points.hex"), [point_word(value) for value in points], 19)
@@ -107,8 +126,13 @@ def write_frame(name, config, points, memories, abort_after):
     neighbor_total = 0
     for index in range(len(points)):
         neighbors = gather.gather(memories, index, config)
-        first, _ = gather.item_cycles(memories, index, config)
-        records += [len(neighbors), gather.gather_cycles(memories, index, config), first]
+        if gather_period:
+            cycles = gather_period
+            first = gather_period + 10
+        else:
+            cycles = gather.gather_cycles(memories, index, config)
+            first, _ = gather.item_cycles(memories, index, config)
+        records += [len(neighbors), cycles, first]
         records += neighbors + [0] * (16 - len(neighbors))
         neighbor_total += len(neighbors)
     write_hex(os.path.join(folder, "records.hex"), records, 8)
@@ -128,10 +152,10 @@ def main():
     rng = random.Random(31)
     os.makedirs(BUILD, exist_ok=True)
     print("feature unit test: building frames with the model", flush=True)
-    for name, build in FRAMES:
+    for name, build, gather_period in FRAMES:
         config, points, abort_after = build(rng)
         memories = load(points, config)
-        keypoints, neighbors = write_frame(name, config, points, memories, abort_after)
+        keypoints, neighbors = write_frame(name, config, points, memories, abort_after, gather_period)
         print(f"  {name}: {keypoints} keypoints, {neighbors:.1f} neighbors a point", flush=True)
 
     print("feature unit test: building the bench with Verilator", flush=True)
@@ -141,7 +165,7 @@ def main():
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
 
     failed = []
-    for name, _ in FRAMES:
+    for name, _, _ in FRAMES:
         print(f"feature unit test: running {name}", flush=True)
         result = subprocess.run([os.path.join(BUILD, "obj", "Vfeature_tb"), f"+data={os.path.join(BUILD, name)}"],
                                 capture_output=True, text=True, cwd=ROOT)
