@@ -10,6 +10,8 @@ all: check
 
 include flow/flow.mk
 
+PLACED_ODB := build/flow/results/3_place.odb
+
 # test inputs and expected results from the reference model
 cases:
 	$(PYTHON) tests/gen_cases.py
@@ -23,7 +25,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # what every landing runs
-check: bench place check-floorplan signoff-early
+check: bench place check-floorplan check-floorplan-selftest signoff-early
 
 # the whole sign-off run on the routed design
 signoff: final

@@ -1,0 +1,185 @@
+Floorplan
+---------
+
+Data flows from west to east through the block. The input stream, the register
+port, the clocks, resets and test pins enter on the west edge, and the output
+stream and scan outputs leave on the east edge. The nine SRAM macros stand
+flush against the north and south edges, so that the logic fills one
+connected region between them, and each macro turns its pin edge into a
+channel that opens onto the logic that reads it. The sizes used here are
+derived in the section on sizes and budgets.
+
+The flow is OpenROAD-flow-scripts on the ASAP7 platform, with the project's
+own settings in ``flow/config.mk`` and its own hooks for every step through
+placement. You run it from the project root:
+
+===================================  =============================================
+command                              result under ``build/flow/results``
+===================================  =============================================
+``make synth``                       ``1_2_yosys.v``, ``1_synth.odb``
+``make floorplan``                   ``2_1`` to ``2_4``, ``2_floorplan.odb``
+``make place``                       ``3_1`` to ``3_5``, ``3_place.odb``
+``make place-timing``                slow-corner timing of ``3_place.odb``, in ``build/flow/reports``
+``make place-picture``               a PNG of the placement, in ``build/flow/reports``
+``make check-floorplan``             the floorplan and scan check on ``3_place.odb``
+``make check-floorplan-selftest``    the same check on a damaged copy, which must fail
+===================================  =============================================
+
+A database is written after every step, so you can open any stage in
+``openroad`` with ``read_db``.
+
+Outline
+~~~~~~~
+
+``flow/floorplan.tcl`` sizes the core from the synthesized netlist at 46%
+utilization and 1.2:1, puts the core origin at (1.08, 1.08) um and rounds
+the row count to 4 modulo 8. The die adds 1.08 um on every side. The synthesis
+of the full RTL gave a core of 278.640 x 232.200 um (860 rows).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+``flow/macro_place.tcl`` finds each macro by the instance name of its wrapper
+and places it as below. The pin edge of every macro is put on an M5 track,
+and every macro is fixed (FIRM), so the stock macro placer leaves them alone.
+Positions are in core coordinates, from the core's south-west corner.
+
+========================  ===========  =====  =========================
+macro                     orientation  edge   x
+========================  ===========  =====  =========================
+``u_point_bank0``         MY           north  12.0
+``u_point_bank1``         R0           north  after channel A, 18 um
+``u_point_bank2``         MY           north  abutting bank 1
+``u_point_bank3``         R0           north  after channel B, 18 um
+``u_target_keypoints``    MY           north  abutting bank 3
+``u_cell_directory``      R180         south  12.0
+``u_source_descriptors``  R180         south  100.0
+``u_target_descriptors``  MX           south  after channel D, 28 um
+``u_correspondences``     MX           south  after channel E, 14.08 um
+========================  ===========  =====  =========================
+
+The north macros keep their orientation in y, so their read data pins
+(``rd_out``) sit at the south end of their channel, next to the logic. The
+south macros are flipped in y for the same reason. Channel C lies east of the
+target keypoints and is open to the logic in the north-east. Ingress, the
+register file, gather and the feature unit fill the south-west region under the
+point banks, the match array sits above channel D, and the hypothesis unit,
+scoring and egress fill the north-east.
+
+Standard cell rows are cut 1.08 um (x) and 0.54 um (y) around every macro.
+That keep-out holds no cell and leaves the macros' pin access free.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` sets a region for every port, and the pin placer chooses the
+position inside it after a first global placement.
+
+========================================  ======  ==============================
+ports                                     edge    y, from the core's south edge
+========================================  ======  ==============================
+all others (inputs, ``csr_*``, clocks,    west    0 to the core height less 84 um
+resets, ``test_mode``, ``scan_en``,
+``scan_in``)
+``m_axis_*``, ``scan_out``                east    84 um to the core height
+========================================  ======  ==============================
+
+West pins therefore stay below the north macro row and east pins above the
+south row. Pins use M4 and M6.
+
+Power grid
+~~~~~~~~~~
+
+``flow/pdn.tcl`` builds the grid from these layers:
+
+=====  ==========  ===============================================  ==========
+layer  direction   shape                                            pitch
+=====  ==========  ===============================================  ==========
+M1     horizontal  rails, 0.018 um, on every row                    0.54 um
+M2     horizontal  rails, 0.018 um, on every row                    0.54 um
+M5     vertical    straps, 0.12 um, VDD and VSS 0.192 um apart      10.752 um
+M8     horizontal  straps, 1.6 um                                   21.6 um
+M9     vertical    straps, 1.6 um, the block's supply pins          21.504 um
+=====  ==========  ===============================================  ==========
+
+M5 straps also cross every macro, each macro in a grid of its own at half the
+core pitch and in phase with it, and reach the macros' M4 supply pins through
+V4. The M5 straps join M8 by via stacks that are one cut wide, with a cut pitch
+of 0.078 um, and M8 joins M9 with a cut pitch of 0.114 um, because the
+default via arrays break the kit's cut spacing on those layers.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+Every third M7 track, from the first (0.016 um from the die origin), is
+reserved for chip buses over the whole die. ``flow/reserve_m7.tcl`` blocks
+each of them with a routing obstruction one wire wide, so the router neither
+uses the track nor comes within spacing of it. The obstructions are created
+right after the power grid and before any routing. Note that the grid cannot
+be built after them, because pdngen then stops in its channel repair
+(PDN-0179). Instead the M5 strap offsets put every M7 via landing of the grid
+on an unreserved track, and the floorplan check proves it.
+
+Taps
+~~~~
+
+``flow/tapcell.tcl`` places the kit's ``TAPCELL_ASAP7_75t_L`` at the kit's
+distance of 25 um, as tap and end cap, in every row segment, including the
+short segments beside macros. Because the macros are flush with the core edges,
+no row is left between a macro and the edge.
+
+Scan insertion
+~~~~~~~~~~~~~~
+
+OpenROAD's own scan insertion cannot be used on ASAP7, so two scripts do it.
+After the floorplan, ``flow/scan_swap.tcl`` replaces every ``DFFHQNx1`` to
+``x3`` by the ``SDFH`` flop of the same drive. Only ``QN`` exists on both, so
+every chain inverts at each flop. ``SE`` and ``SI`` stay open until the
+stitch, because timing repair during global placement stalls on a ``scan_en``
+net with every scan flop on it.
+The reset synchronizer flops, which have an asynchronous reset and no scan
+twin, stay out of the chains.
+
+After global placement, ``flow/scan_stitch.tcl`` stitches 16 chains whose
+lengths differ by at most one flop:
+
+1. The ``reg_clk`` flops and the ``clk`` flops are each cut into 16 bands
+   from south to north, and each band is ordered from west to east.
+2. Band k goes to the chain whose ``scan_in`` pin is the k-th from the south.
+   A chain shifts its ``reg_clk`` band first, then its ``clk`` band.
+3. A ``DLLx1`` lockup latch clocked by ``reg_clk`` (transparent while it is
+   low) is inserted where the chain passes from ``reg_clk`` to ``clk`` flops.
+4. A chain never ends on the first stage of a synchronizer, and its tail
+   drives ``scan_out`` in place of the tie cell that the RTL left there.
+5. ``scan_en`` reaches the ``SE`` pins through one ``BUFx12f`` per chain and
+   one ``BUFx4f`` per group of about 64 of the chain's flops.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``flow/check_floorplan.tcl`` reads the placed database and holds it to the
+rules below. It prints one line per rule and exits with an error if any fails.
+
+======================  ==========================================================
+rule                    passes when
+======================  ==========================================================
+utilization             cells (no buffers or taps) and macros
+                        fill 46% of the core, within 2 points
+aspect                  the core is 1.2:1 within 1%
+macros                  each is FIRM, in its orientation, flush with its edge
+channels                A, B, C and E at least 14 um, D at least 28 um
+keep-outs               no cell within 1.08 um (x) or 0.54 um (y) of a macro
+macro pins on M4        every macro signal pin centre is on an M4 track
+pin sides               every pin on its edge, in its y range, on M4 or M6
+tap rows                every cell within 25 um of a tap in its own row
+scan chains             16 chains from ``scan_in[i]`` to ``scan_out[i]`` hold every
+                        scan flop, ``reg_clk`` flops first, a lockup latch at each
+                        passage to ``clk``
+scan balance            chain lengths differ by at most one flop
+routing layers          the flow routes signals on M2 to M7
+M7 reservation          exactly every third M7 track is blocked over the die
+M7 power landings       no M7 power shape within 0.048 um of a reserved track's centre
+======================  ==========================================================
+
+The self-test moves one macro off its edge and removes one reservation
+obstruction in a copy of the database, and the check must fail on it.

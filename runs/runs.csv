@@ -1,0 +1,4 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+pdn_before_reservation,floorplan (pdngen stopped),,,,,,
+place_scan_enable,global placement (stopped),,,,,,
+place_full_rtl,detailed placement,-121.7,-9760,11.3,,,30772
