@@ -24,7 +24,9 @@ First review
      - high
      - After matching, the correspondences are copied into the target descriptor macro, and the hypothesis
        unit reads its triples only there.
-     - ``workload`` (clean self-registration, early abort off, scoring figure within 530,000)
+     - ``workload`` (clean self-registration, early abort off, scoring figure within 530,000). Random draws
+       repeat indices or fall near collinear now and then, so the workload scores 1,849 of its 2,048 draws.
+       The unit test of the RANSAC units gives the bound with every draw scored (524,534 cycles).
    * - Match results are overwritten before the correspondence build
      - Each batch's results live only in the lane registers until the next batch, so a build after matching
        would find 255 of 256 gone.
@@ -69,7 +71,8 @@ First review
      - high
      - Ingress drops records beyond each memory's size up to tlast and sets an overflow bit, the feature
        unit stops at 256 keypoints, and a chain walk stops after 1,024 steps.
-     - ``errors`` (1,025 points, 257 keypoint flags, 257 target records)
+     - ``errors`` (1,025 points, 257 keypoint flags, 257 target records), and the gather unit test's
+       clustered and far-chain frames for the walk limit
    * - The installed flow cannot insert the planned scan
      - The installed scan replacement finds no scan equivalent in the ASAP7 libraries and cannot balance
        16 chains across two clocks.
@@ -136,4 +139,5 @@ Second review
      - medium
      - A batch starts only when all of its source descriptors are loaded and the correspondence build has
        taken every result of the previous batch.
-     - ``few_targets`` (1 to 8 target descriptors), unit test of the match array
+     - ``few_targets`` (1 to 8 target descriptors), unit test of the match array at T = 1 to 16, and the
+       ``results_free`` assertion in the match array
