@@ -110,6 +110,9 @@ workload           1,024  256       256       247    2,048  full size, copy in t
                                                             order, edge tolerance 255, minimum edge 0
 early_abort        1,024  256       256       247    2,048  the workload's inputs with early abort on
 stream             128    32        32        27     64     backpressure
+threshold_a        128    32        32        27     64     the stream frame with an inlier threshold
+                                                            of 0, early abort on and seed 2
+threshold_b        128    32        32        27     64     the same with seed 5
 errors             1,024  256       256       0      16     1,025 points, 257 flags, 257 target
                                                             keypoints and descriptors, five beats
                                                             before the first section start
@@ -131,6 +134,14 @@ neighbor sets. Its edge tolerance of 255 lets a draw through even when a
 correspondence is wrong, so that nearly every draw is scored. The model scores
 1,849 of the 2,048 draws. It rejects 140 as degenerate triples, 36 for repeated
 indices and 23 whose edge lengths still disagree.
+
+The threshold cases reuse the stream case's input beats and have output and
+register files of their own. With the threshold at 0, a correspondence is an
+inlier only when all three residuals round to 0, and the poses solved from
+three rounded points leave many residuals within a fraction of a centimetre of
+the rounding point. A residual rounded the wrong way then changes an inlier
+decision, and with early abort on it also moves the point where a hypothesis
+is dropped, which shows in ``SCORING_CYCLES``.
 
 In the errors case, the 1,025th point falls in the bucket of point 0, which
 also holds point 1,023, so a design that wrapped it to index 0 would close
@@ -156,8 +167,8 @@ held for 40 ns and then waits until ``STATUS.BUSY`` reads 0.
      - The same frame with early abort on, which must give the same outputs.
      - Triple reads collide with scoring.
    * - ``backpressure``
-     - The stream case three times, with 45, 85 and 5 % idle input cycles against 35, 90 and
-       10 % of cycles with ``m_axis_tready`` high.
+     - The stream case, then threshold_a and threshold_b, with 45, 85 and 5 % idle input cycles
+       against 35, 90 and 10 % of cycles with ``m_axis_tready`` high.
      -
    * - ``registers``
      - Reset values, read and write of every register, byte offsets and unmapped addresses,
@@ -237,39 +248,132 @@ then build the bench and run each test from the project root:
        build/bench/models/*.v rtl/*.sv tb/lewis_pcr_tb.sv --Mdir build/bench/obj -o tb -j 2
    build/bench/obj/tb +test=workload +period_ns=0.88889
 
-The build takes about a minute and all twelve runs 22 to 30 s, depending on
+The build takes about a minute and all twelve runs about 30 s, depending on
 the load of the machine.
 
 Results
 -------
 
-All twelve runs pass on the RTL as it stood when this page was written, built
-and run with the commands above, once each with the default seed and, for the
-ten shorter runs, also with ``+seed=1`` to ``+seed=5``.
+All twelve runs pass on the RTL as it stands, built and run by the sign-off
+tool with
+
+.. code-block:: sh
+
+   signoff run signoff/lewis_pcr.toml --only design,bench -j 4 --out build/survivors/bench
+
+once each with the default seed. The runs take 29.2 s together
+(``rtl_simulation_s`` in its report). The ``backpressure`` run also passes
+with ``+seed=1`` to ``+seed=5``.
 
 ==================  =========  ==================================================
 run                 time       result
 ==================  =========  ==================================================
-``workload``        10.5 s     pass, 744,152 registration and 462,882 scoring
+``workload``        10.2 s     pass, 770,972 registration and 468,798 scoring
                                cycles
-``early_abort``     8.5 s      pass, 720,178 registration and 438,908 scoring
+``early_abort``     9.8 s      pass, 764,950 registration and 462,776 scoring
                                cycles
 ``backpressure``    1.9 s      pass
 ``registers``       0.2 s      pass
-``errors``          0.7 s      pass
-``clustered``       1.3 s      pass
+``errors``          0.9 s      pass
+``clustered``       1.5 s      pass
 ``few_targets``     1.2 s      pass
-``reset_core``      0.4 s      pass
-``reset_register``  0.2 s      pass
-``reset_minimum``   1.5 s      pass
+``reset_core``      0.3 s      pass
+``reset_register``  0.3 s      pass
+``reset_minimum``   1.6 s      pass
 ``reset_random``    0.4 s      pass
-``reset_transfer``  1.1 s      pass
+``reset_transfer``  0.9 s      pass
 ==================  =========  ==================================================
 
-``signoff run signoff/lewis_pcr.toml --only design,bench`` passed the design
-and bench checks with the workload run alone, which was then the only run
-listed in ``design.json``. Gate-level runs, coverage and mutants have not been
-run yet.
+Gate-level runs and coverage have not been run with this bench.
+
+Mutants
+-------
+
+The sign-off tool's mutant check inverts or sticks one bit of the RTL as Yosys
+reads it and runs the twelve runs on each mutant:
+
+.. code-block:: sh
+
+   signoff run signoff/lewis_pcr.toml --only mutants -j 6 --out build/survivors/mutants
+
+Three mutants survived the bench before the threshold cases were added. With
+those cases, the check catches 28 of the 30 mutants drawn over all modules (93.3 %
+against a bar of 85 %) and all 20 drawn in control logic, and the tool set
+aside 3 more by its own rule. The residual rounding mutant is now caught by the
+``backpressure`` run. The other two change nothing that any port can show, so
+they are kept here as survivors and have no test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Mutant
+     - Effect
+     - Status
+   * - ``scoring_pipeline.sv`` line 164, bit 8 of ``a ^ b`` inverted in ``g_coordinate[0]``
+     - The x residual is off by 1/64 cm before rounding.
+     - Caught by threshold_a and threshold_b.
+   * - ``hypothesis_unit.sv`` line 185, ``step <= 5'd8`` read as ``step <= 5'd9``
+     - The translation operand select changes in step 9.
+     - Survivor
+   * - ``sram_256x128.sv`` line 26, ``we`` stuck at 0 in ``~we``
+     - The correspondence read data changes after a write.
+     - Survivor
+
+Residual rounding
+~~~~~~~~~~~~~~~~~
+
+The scoring pipeline holds each residual with 14 fraction bits until it rounds
+it to cm. The mutant inverts bit 8 of a carry-save sum in the x row, so the x
+residual before rounding is off by 1/64 cm. This changes an inlier decision
+only when that value lies within 1/64 cm of a rounding point and the sum of
+squares then sits on the threshold, which no case reached at the default
+threshold of 400. The threshold cases set it to 0.
+
+The sign of the error depends on the compressor level that holds the inverted
+bit. The seeds of the two cases were chosen by modelling the fault bit for bit
+at each of the five levels of the x row, so that between them the cases change
+``INLIERS`` for every level. Copies of the RTL with the fault at the first,
+second and last level were built under ``build/survivors/``, and each fails the
+``backpressure`` run. With the fault at the first level:
+
+.. code-block:: text
+
+   BENCH FAIL: case threshold_a: output beat 129 is b0000000000207a1100000041ffd83fec,
+   expected b0000000000207a1200000041ffd83fec (at 70464.1 ns)
+
+With the fault at the second or last level, threshold_a passes and:
+
+.. code-block:: text
+
+   BENCH FAIL: case threshold_b: output beat 129 is b0000000000206a1100000041ffd83feb,
+   expected b0000000000206a1200000041ffd83feb (at 105268.4 ns)
+
+Both report 17 inliers in the pose record, where the model gives 18.
+
+Translation step
+~~~~~~~~~~~~~~~~
+
+The hypothesis unit forms the translation from nine products. It selects their
+operands in steps 0 to 8 of the translation and adds each product three cycles
+later, in steps 3 to 11. The mutant changes the selected operands only in
+step 9, where the product would arrive in step 12, after the last addition.
+The other solver states that share this select never use a product, and every
+state that does use one adds only products whose operands it selected itself.
+The result is therefore the same for any input. A copy of the RTL with the
+mutant passes all twelve runs.
+
+Correspondence read hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``we`` stuck at 0 in the read flag, the SRAM wrapper also updates its read
+data after a write, to the old word of the written row, rather than holding the
+last read. The correspondence memory is written only by the correspondence
+build, which finishes its writes before its first copy read. The copy and the
+scoring pipeline both take read data only in the second cycle after their own
+read, as the memory ports are specified, and no unit reads the held value after
+a write. No port can show the change. A copy of the RTL with the mutant passes
+all twelve runs.
 
 Open points
 -----------

@@ -901,11 +901,21 @@ module lewis_pcr_tb;
     csr_expect(CONTROL, EARLY_ABORT_BIT, 32'hFFFF_FFFF, "CONTROL after an early-abort run");
   endtask
 
+  // Stream frame with a registers file of its own
+  task automatic stream_variant(input string stem, input int gap, input int ready, input bit use_irq);
+    load_case("stream", stem, stem);
+    configure();
+    csr_write(INTERRUPT_ENABLE, {31'h0, use_irq});
+    start_run(gap, ready, 1'b1, 1'b1);
+    note($sformatf("case %s: started, %0d beats in, %0d out", stem, input_count, output_count));
+    finish_run(use_irq, 1'b0, REGISTRATION_LIMIT);
+  endtask
+
   // Input gaps and output backpressure
   task automatic test_backpressure();
     registration("stream", 45, 35, 1'b1);
-    registration("stream", 85, 90, 1'b0);
-    registration("stream", 5, 10, 1'b1);
+    stream_variant("threshold_a", 85, 90, 1'b0);
+    stream_variant("threshold_b", 5, 10, 1'b1);
   endtask
 
   // Register access

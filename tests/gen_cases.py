@@ -275,11 +275,12 @@ def write_registers(path, operations):
             handle.write(f"{operation << 44 | address << 32 | (value & 0xFFFFFFFF):012x}\n")
 
 
-def write_case(name, config, beats, result=None, beats_file=True):
+def write_case(name, config, beats, result=None, streams=("input", "output")):
     if result is None:
         result = lewis_pcr.run(config, beats)
-    if beats_file:
+    if "input" in streams:
         write_beats(os.path.join(CASES, name + "_input.hex"), beats)
+    if "output" in streams:
         write_beats(os.path.join(CASES, name + "_output.hex"), result["output"])
     write_registers(os.path.join(CASES, name + "_registers.hex"),
                     register_operations(config, result))
@@ -326,7 +327,7 @@ def workload(rng):
     early = configuration(early_abort=1, **loose)
     result_early = lewis_pcr.run(early, beats)
     assert result_early["output"] == result["output"], "early abort changed the pose"
-    write_case("early_abort", early, beats, result_early, beats_file=False)
+    write_case("early_abort", early, beats, result_early, streams=())
 
 
 def stream(rng):
@@ -335,6 +336,13 @@ def stream(rng):
     config = configuration(hypothesis_count=64)
     beats, _, _ = registration(rng, frame, matrix, [-40.0, 65.0, 0.0], config)
     write_case("stream", config, beats)
+
+    # Score the same frame with a threshold of 0, where a residual of 1 cm already makes an outlier, so
+    # that each rounding of a residual decides an inlier and, with early abort, the scoring time. The
+    # seeds are chosen so that between them a misrounded residual changes a result.
+    for name, seed in (("threshold_a", 2), ("threshold_b", 5)):
+        exact = configuration(hypothesis_count=64, inlier_threshold=0, early_abort=1, seed=seed)
+        write_case(name, exact, beats, streams=("output",))
 
 
 def tiny(rng):

@@ -17,8 +17,8 @@ the flow runs through placement. Clock tree, routing and sign-off in both modes 
 
 | target | required | measured | run |
 |---|---|---|---|
-| registration time | at most 900,000 cycles | 770,970 cycles | bench `workload`, commit 4adf68f |
-| scoring time | at most 530,000 cycles | 468,800 cycles | bench `workload`, commit 4adf68f |
+| registration time | at most 900,000 cycles | 770,972 cycles | bench `workload` |
+| scoring time | at most 530,000 cycles | 468,798 cycles | bench `workload` |
 | matching time | 65,536/L cycles plus the pipeline | L = 2: last correspondence by cycle 32,792 | `tests/unit/match/run.sh` |
 | bit-exact results | every output equals the model | 12 of 12 bench runs pass | `signoff --only lock,design,bench,mutants`, commit cf10e70 |
 | mutants | 26 of 30 and 14 of 20 caught | passed, 3 survivors listed below | same run |
