@@ -21,7 +21,7 @@ the flow runs through placement. Clock tree, routing and sign-off in both modes 
 | scoring time | at most 530,000 cycles | 468,798 cycles | bench `workload` |
 | matching time | 65,536/L cycles plus the pipeline | L = 2: last correspondence by cycle 32,792 | `tests/unit/match/run.sh` |
 | bit-exact results | every output equals the model | 12 of 12 bench runs pass | `signoff --only lock,design,bench,mutants`, commit cf10e70 |
-| mutants | 26 of 30 and 14 of 20 caught | passed, 3 survivors listed below | same run |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 caught | `make bench` |
 | core clock, SS 0.63 V 100 C | 888.889 ps, 27 ps setup uncertainty | placed WNS -121.7 ps, TNS -9.76 ns | `runs/place_full_rtl.rst` (L = 4, before the area changes) |
 | register clock | 4 ns, 120 ps setup uncertainty | inside the placed figure above | same run |
 | scan | 16 balanced chains | 16 chains of 958 to 959 flops, 16 lockup latches | same run |
@@ -54,8 +54,9 @@ Open:
 - Placed timing. WNS -121.7 ps at placement, against the aim of about -44 ps. The worst paths are in the
   feature unit's theta bin test, the hypothesis unit's multiplier operands and the gather's kept list
   (`runs/place_full_rtl.rst`). That run predates the area changes.
-- Three mutant survivors (`rtl/hypothesis_unit.sv` translation step, bit 8 of the scoring sum, the read-data
-  hold of the correspondence memory wrapper) still need better tests.
+- Two mutants survive (the translation step in `rtl/hypothesis_unit.sv` and the read-data hold of the
+  correspondence memory's wrapper). Neither changes anything that a port can show, for the reasons given in
+  `doc/verification.rst`.
 - Crossings are not yet listed as `[[crossing]]` entries, and coverage, gate-level simulation, the scan shift
   simulation and the four-state reset simulation have not been run.
 - The flow through placement takes about 40 minutes on 8 threads, twice the 20 minutes that CI aims at.
