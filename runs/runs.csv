@@ -2,3 +2,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 pdn_before_reservation,floorplan (pdngen stopped),,,,,,
 place_scan_enable,global placement (stopped),,,,,,
 place_full_rtl,detailed placement,-121.7,-9760,11.3,,,30772
+place_two_lanes,detailed placement,-33.2,-323,11.3,,,27441

@@ -8,7 +8,7 @@ and the best rigid pose out on a 128-bit AXI4-Stream output. It is one flat ASAP
 1.125 GHz core clock, a 250 MHz register port and nine SRAM macros, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placed layout, first full RTL](runs/place_full_rtl.png)
+![Placed layout](runs/place_two_lanes.png)
 
 The design is not signed off. The RTL, its reference model and the testbench are complete at full size, and
 the flow runs through placement. Clock tree, routing and sign-off in both modes have not been run yet.
@@ -22,15 +22,15 @@ the flow runs through placement. Clock tree, routing and sign-off in both modes 
 | matching time | 65,536/L cycles plus the pipeline | L = 2: last correspondence by cycle 32,792 | `tests/unit/match/run.sh` |
 | bit-exact results | every output equals the model | 12 of 12 bench runs pass | `signoff --only lock,design,bench,mutants`, commit cf10e70 |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 caught | `make bench` |
-| core clock, SS 0.63 V 100 C | 888.889 ps, 27 ps setup uncertainty | placed WNS -121.7 ps, TNS -9.76 ns | `runs/place_full_rtl.rst` (L = 4, before the area changes) |
+| core clock, SS 0.63 V 100 C | 888.889 ps, 27 ps setup uncertainty | placed WNS -33.2 ps, TNS -0.32 ns, ideal clocks | `runs/place_two_lanes.rst` |
 | register clock | 4 ns, 120 ps setup uncertainty | inside the placed figure above | same run |
-| scan | 16 balanced chains | 16 chains of 958 to 959 flops, 16 lockup latches | same run |
+| scan | 16 balanced chains | 16 chains of 818 flops, 16 lockup latches | same run |
 | clock gating | one gate a unit | 6 gates (the hypothesis unit and scoring pipeline share one) | RTL |
-| SLVT share | at most 35% of cells | 10.2% of logic cells | same run |
-| outline | 1.2:1 at 46% utilization | core 278.64 x 232.20 um (not frozen) | same run |
-| pins, macro placement, channels | plan's sides, edges and widths | floorplan check: 0 of 27 rules failed | `make check-floorplan` |
-| M7 reservation | one track in three free of block metal | 0 of 1,336 M7 power shapes on a reserved track | same check |
-| size | about 50,000 cells | 125,244 cells at L = 4 | first synthesis, `runs/place_full_rtl.rst` |
+| SLVT share | at most 35% of cells | 10.6% of logic cells | same run |
+| outline | 1.2:1 at 46% utilization | core 263.088 x 219.240 um, 46.2% (not frozen) | same run |
+| pins, macro placement, channels | plan's sides, edges and widths | floorplan check: 0 of 27 rules failed | same run |
+| M7 reservation | one track in three free of block metal | 1,382 of 4,145 tracks blocked; 0 of 1,238 M7 power shapes on them | same run |
+| size | about 50,000 cells | 99,589 cells (125,244 at L = 4 in the first synthesis) | same run, `runs/place_full_rtl.rst` |
 | global route with the reservation | zero overflow | not run | |
 | static IR drop | at most 3% per rail | not run | |
 | port budgets, hold, shift mode, FF corner | as the limits state | not run after placement | |
@@ -48,18 +48,19 @@ stitch and the floorplan check.
 Open:
 
 - Size. The first synthesis of the full RTL (L = 4) gave 125,244 cells against the planned 50,000. The match
-  array was then set to L = 2, the lane count nearest the plan, the scoring unit was cut from 35,049 to
-  26,441 cells and the feature unit from 21,840 to 19,288 (unit syntheses). The grid gather (about 9,700) and
-  feature unit remain about twice their planned sizes.
-- Placed timing. WNS -121.7 ps at placement, against the aim of about -44 ps. The worst paths are in the
-  feature unit's theta bin test, the hypothesis unit's multiplier operands and the gather's kept list
-  (`runs/place_full_rtl.rst`). That run predates the area changes.
+  array was then set to L = 2, the lane count nearest the plan, and the scoring and feature units were made
+  smaller with bit-exact results. The synthesized netlist now holds 99,589 cells, still twice the plan, and
+  the grid gather, feature unit and scoring unit each remain about twice their planned sizes.
+- Placed timing. WNS -33.2 ps at placement with ideal clocks, within the aim of about -44 ps. The worst paths
+  are a shared multiplier of the feature unit and the scoring unit's inlier decision
+  (`runs/place_two_lanes.rst`). Hold, the fast corner and the shift mode are not yet timed.
 - Two mutants survive (the translation step in `rtl/hypothesis_unit.sv` and the read-data hold of the
   correspondence memory's wrapper). Neither changes anything that a port can show, for the reasons given in
   `doc/verification.rst`.
 - Crossings are not yet listed as `[[crossing]]` entries, and coverage, gate-level simulation, the scan shift
   simulation and the four-state reset simulation have not been run.
-- The flow through placement takes about 40 minutes on 8 threads, twice the 20 minutes that CI aims at.
+- `make check` takes about 45 minutes on a clean clone (synthesis 6 and global placement 12 of them, on 8
+  threads), over the 20 minutes that CI aims at.
 
 ## Use
 
