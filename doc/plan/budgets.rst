@@ -13,15 +13,19 @@ and clock gates but no buffers or taps, at an aspect ratio of 1.2:1.
 The nine macros take 13,661.8 um\ :sup:`2` (five 16.72 x 84 um, two
 33.25 x 84 um, one 16.72 x 42 um and one 8.36 x 42 um).
 
-=======================================  ==============  =================
-quantity                                 plan estimate   full RTL
-=======================================  ==============  =================
-standard cells, scan flops counted       7,300 um2       16,106 um2
-macros                                   13,662 um2      13,662 um2
-core at 46%                              45,570 um2      64,700 um2
-core height, 1.2:1                       194.9 um        232.2 um
-core width                               233.8 um        278.6 um
-=======================================  ==============  =================
+=======================================  ==============  ===============  ===============
+quantity                                 plan estimate   full RTL, L = 4  full RTL, L = 2
+=======================================  ==============  ===============  ===============
+standard cells, scan flops counted       7,300 um2       16,106 um2       12,870 um2
+macros                                   13,662 um2      13,662 um2       13,662 um2
+core at 46%                              45,570 um2      64,700 um2       57,679 um2
+core height, 1.2:1                       194.9 um        232.2 um         219.2 um
+core width                               233.8 um        278.6 um         263.1 um
+=======================================  ==============  ===============  ===============
+
+The L = 4 column is the run ``place_full_rtl`` and the L = 2 column the run
+``place_two_lanes``, whose cell figure is the core area at 46% less the
+macros.
 
 The floorplan script (``flow/floorplan.tcl``) repeats this sum on the
 synthesized netlist each time it runs, counting every ``DFFHQN`` flop at the

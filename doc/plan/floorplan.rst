@@ -34,7 +34,8 @@ Outline
 ``flow/floorplan.tcl`` sizes the core from the synthesized netlist at 46%
 utilization and 1.2:1, puts the core origin at (1.08, 1.08) um and rounds
 the row count to 4 modulo 8. The die adds 1.08 um on every side. The synthesis
-of the full RTL gave a core of 278.640 x 232.200 um (860 rows).
+of the full RTL at two match lanes gave a core of 263.088 x 219.240 um (812 rows,
+run ``place_two_lanes``).
 
 Macro placement
 ~~~~~~~~~~~~~~~
