@@ -42,3 +42,32 @@ reason = "scan flops and chains are swapped in and stitched by the flow after th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches between the reg_clk and clk parts of each scan chain"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins drive the internal resets directly in test modes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.start_toggle", "u_register_file.done_mask", "u_core_crossing.start_mask", "u_core_crossing.done_toggle", "u_core_crossing.idle"]
+gated_by = ["u_core_crossing.receive_mask", "u_register_file.receive_mask"]
+reason = "start and done toggles and the reset masks, each into a two-flop synchronizer that the other domain's reset copy holds in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.cfg_*"]
+reason = "the configuration is copied into the core only at a start, which the synchronized start toggle qualifies, and does not change while the engine is busy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_crossing.held_result"]
+reason = "results are copied into the register file only on a done, which the synchronized done toggle qualifies, and are held from two cycles after the finish"

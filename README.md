@@ -10,7 +10,8 @@ project's own Tcl hooks.
 
 ![Placed layout](runs/place_two_lanes.png)
 
-The design is not signed off. The RTL, its reference model and the testbench are complete at full size, and
+The design is not signed off. The figures below come from commit cf10e70 for the flow and 7603975 for the
+bench, whose RTL is the same. The RTL, its reference model and the testbench are complete at full size, and
 the flow runs through placement. Clock tree, routing and sign-off in both modes have not been run yet.
 
 ## Targets and results
@@ -57,8 +58,9 @@ Open:
 - Two mutants survive (the translation step in `rtl/hypothesis_unit.sv` and the read-data hold of the
   correspondence memory's wrapper). Neither changes anything that a port can show, for the reasons given in
   `doc/verification.rst`.
-- Crossings are not yet listed as `[[crossing]]` entries, and coverage, gate-level simulation, the scan shift
-  simulation and the four-state reset simulation have not been run.
+- The crossings are listed as `[[crossing]]` entries in `signoff/lewis_pcr.toml`, but the crossings check
+  needs the final netlist and has not run yet. Coverage, gate-level simulation, the scan shift simulation and
+  the four-state reset simulation have not been run either.
 - `make check` takes about 45 minutes on a clean clone (synthesis 6 and global placement 12 of them, on 8
   threads), over the 20 minutes that CI aims at.
 
