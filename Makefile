@@ -16,9 +16,9 @@ PLACED_ODB := build/flow/results/3_place.odb
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# lock, design and bench (mutants join once the bench passes)
+# lock, design, bench, coverage and mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/bench
 
 # constraints and taps on the placed database
 signoff-early: place

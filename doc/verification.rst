@@ -24,10 +24,11 @@ edge. Resets are asserted and released outside the 10 ps before any edge.
 The input stream source sends the beats of a case in order, with a chosen
 percentage of idle cycles, and holds a beat until it is taken. It follows the
 framing as ingress is specified to, stops after the beat that completes the
-load, and counts the beats that ingress must drop. The output stream sink
-drives ``m_axis_tready`` with a chosen duty cycle and compares every beat with
-the case. The register master holds a request until the acknowledge, as the
-access protocol describes.
+load, and counts the beats that ingress must drop. Ahead of a case it can
+also send a given number of random beats with ``tuser[2]`` clear, which
+ingress must drop. The output stream sink drives ``m_axis_tready`` with a
+chosen duty cycle and compares every beat with the case. The register master
+holds a request until the acknowledge, as the access protocol describes.
 
 The checks in the table below run in every cycle of every run. Any failure
 ends the run with ``BENCH FAIL`` and a reason, and a watchdog ends a run that
@@ -42,7 +43,8 @@ stream handshakes in core reset         ``s_axis_tready`` and ``m_axis_tvalid`` 
 ``csr_ack`` in register reset           low while ``reg_rst_n`` is low, 1 ps after
                                         it falls
 first access after a register reset     accepted no earlier than the third
-                                        ``reg_clk`` edge after release
+                                        ``reg_clk`` edge after release, or the
+                                        first with ``test_mode`` at 1
 acknowledge                             one cycle, only after a request, read data 0
                                         on a write
 ``s_axis_tready``                       high only between a start and the beat that
@@ -125,6 +127,9 @@ few_1 to few_8     96     8         1 to 8    7, 8   32     fewer targets than b
 few_9, few_10      96     2, 0      8         2, 0   32     fewer than three correspondences
 tiny_a, tiny_b     16     3         3         3      4      short runs for the reset tests, with
                                                             results that differ
+seed_zero          16     3         3         3      4      the tiny_a frame with a seed of 0
+long_normals       48     8         8         7      32     normals longer than unit length, on a
+                                                            diagonal line and in a cloud 1 m across
 empty_a, empty_b   4, 6   0         1         0      2,048  runs of a few hundred cycles
 =================  =====  ========  ========  =====  =====  ========================================
 
@@ -146,6 +151,14 @@ is dropped, which shows in ``SCORING_CYCLES``.
 In the errors case, the 1,025th point falls in the bucket of point 0, which
 also holds point 1,023, so a design that wrapped it to index 0 would close
 that chain into a loop.
+
+The pair features limit ``A``, ``B`` and ``y`` to fixed ranges, which normals
+of unit length never reach. The long_normals case gives its points normals at
+the corners and edges of the Q1.11 range, up to 1.7 times unit length. Along
+its diagonal line of 16 points these drive ``A`` and ``B`` past their limits,
+and in its cloud of 32 points with mixed normals they do the same to ``y``,
+in both directions each. The seed_zero case reuses the tiny_a input beats
+and is the only case in which the draw must replace a seed of 0.
 
 Runs
 ----
@@ -173,14 +186,15 @@ held for 40 ns and then waits until ``STATUS.BUSY`` reads 0.
    * - ``registers``
      - Reset values, read and write of every register, byte offsets and unmapped addresses,
        writes and a start while busy, interrupt enable, disable and clear, and results read
-       while a run ends.
+       while a run ends. Then a run with ``SEED`` at 0.
      - After a register reset alone, the old run's result is reported as the new run's (the
        refused start).
    * - ``errors``
-     - The errors case, polled through ``STATUS``.
+     - The errors case, polled through ``STATUS``. Then tiny_a behind 65,600 beats outside any
+       section, after which ``DROPPED_BEATS`` must read 65,535.
      - Oversized sections corrupt the memories.
    * - ``clustered``
-     - The dense and bucket cases within their scaled limits.
+     - The dense, bucket and long_normals cases within their scaled limits.
      - Back-to-back directory inserts lose a point. Gather time depends on point density.
    * - ``few_targets``
      - few_0 to few_10 back to back, with the interrupt and polling in turn.
@@ -192,7 +206,8 @@ held for 40 ns and then waits until ``STATUS.BUSY`` reads 0.
      - A reset of one domain alone fires the start or done crossing.
    * - ``reset_register``
      - Register reset in the features and the output, and after a finished run, with an access
-       in the first cycle after it.
+       in the first cycle after it. Then, with ``test_mode`` at 1, a register reset whose first
+       access must be accepted at the first ``reg_clk`` edge, a core reset and a run.
      - A reset of one domain alone fires the start or done crossing. After a register reset
        alone, the old run's result is reported as the new run's.
    * - ``reset_minimum``
@@ -259,32 +274,110 @@ tool with
 
 .. code-block:: sh
 
-   signoff run signoff/lewis_pcr.toml --only design,bench -j 4 --out build/survivors/bench
+   signoff run signoff/lewis_pcr.toml --only lock,design,bench,mutants -j 4 --out build/signoff/bench
 
-once each with the default seed. The runs take 29.2 s together
-(``rtl_simulation_s`` in its report). The ``backpressure`` run also passes
-with ``+seed=1`` to ``+seed=5``.
+once each with the default seed. The runs take 24.0 s together
+(``rtl_simulation_s`` in its report), against the tool's limit of 40 s. The
+times below are the simulator's own and vary by about a quarter with the load
+of the machine. The ``backpressure`` run also passes with ``+seed=1`` to
+``+seed=5``.
 
 ==================  =========  ==================================================
 run                 time       result
 ==================  =========  ==================================================
-``workload``        10.2 s     pass, 770,972 registration and 468,798 scoring
+``workload``        8.6 s      pass, 770,972 registration and 468,798 scoring
                                cycles
-``early_abort``     9.8 s      pass, 764,950 registration and 462,776 scoring
+``early_abort``     8.2 s      pass, 764,950 registration and 462,776 scoring
                                cycles
-``backpressure``    1.9 s      pass
-``registers``       0.2 s      pass
+``backpressure``    1.3 s      pass
+``registers``       0.1 s      pass
 ``errors``          0.9 s      pass
-``clustered``       1.5 s      pass
-``few_targets``     1.2 s      pass
-``reset_core``      0.3 s      pass
+``clustered``       1.2 s      pass
+``few_targets``     0.8 s      pass
+``reset_core``      0.2 s      pass
 ``reset_register``  0.3 s      pass
-``reset_minimum``   1.6 s      pass
-``reset_random``    0.4 s      pass
-``reset_transfer``  0.9 s      pass
+``reset_minimum``   1.2 s      pass
+``reset_random``    0.3 s      pass
+``reset_transfer``  1.0 s      pass
 ==================  =========  ==================================================
 
-Gate-level runs and coverage have not been run with this bench.
+The whole command takes about 12 minutes on 4 cores, of which the mutants take
+711 s and the bench, with its build, 47 s. Gate-level runs have not been run
+with this bench.
+
+Coverage
+--------
+
+The sign-off tool measures line and branch coverage of the RTL over the twelve
+runs, and the specification's bar is 90 % of each. You run it with
+
+.. code-block:: sh
+
+   signoff run signoff/lewis_pcr.toml --only coverage -j 4 --out build/signoff/coverage
+
+which takes about 50 s, and ``build/signoff/coverage/coverage/uncovered.txt``
+then lists every point that no run reached.
+
+========  ======================  ========
+measure   covered                 bar
+========  ======================  ========
+lines     2,374 of 2,378, 99.8 %  90 %
+branches  1,007 of 1,010, 99.7 %  90 %
+========  ======================  ========
+
+Before the seed_zero and long_normals cases, the flood of dropped beats and
+the test mode part were added, the figures were 99.2 % and 98.8 %. The
+points that they now reach are the limits of ``A``, ``B`` and ``y`` in
+``feature_pair``, the seed replacement in ``hypothesis_unit``, the saturation
+of ``DROPPED_BEATS`` in ``ingress`` and the test mode path of
+``reset_sync``.
+
+No input can reach the three points that remain, and they are left in the
+count:
+
+====================================  ==============================================
+point                                 reason
+====================================  ==============================================
+``feature_unit.sv`` line 134, the     ingress stops its keypoint count at 256, so the
+clamp of ``keypoint_count`` to 256    count never exceeds it
+``feature_unit.sv`` line 232, the     ``issue_state`` is reset to ``ISSUE_IDLE`` and
+default arm of the issue state case   is only assigned its five named codes
+``hypothesis_triad.sv`` line 296,     ``state`` is reset to ``IDLE`` and is only
+the default arm of the state case     assigned its nine named codes
+====================================  ==============================================
+
+They have no ``[[coverage.exclude]]`` entry, because an exclusion matches
+every point on a line of the same text in its module. For line 134 it would
+also drop the arm that every run takes, and for line 296 it would drop four
+other default arms of ``hypothesis_triad`` that the runs reach.
+
+Each of the added checks fails on a damaged copy of the RTL. You make the
+copy as follows, build the bench on ``build/damaged/rtl/*.sv`` as in Running
+the bench, and run ``registers``, ``errors``, ``clustered`` and
+``reset_register``:
+
+.. code-block:: sh
+
+   rm -rf build/damaged && mkdir -p build/damaged && cp -r rtl build/damaged/
+   cd build/damaged/rtl
+   sed -i 's/test_mode ? ~reset_n : second_stage/second_stage/' reset_sync.sv
+   sed -i "s/cfg_seed == 32'd0 ? LFSR_SEED_FOR_ZERO : cfg_seed/cfg_seed/" hypothesis_unit.sv
+   sed -i "s/if (dropped_sum\[16\])/if (1'b0)/" ingress.sv
+   sed -i "s/if (\(along\|other\|y\)_shift > 1[34]'sd[0-9]*)/if (1'b0)/" feature_pair.sv
+   cd ../../..
+
+Each of the four runs then fails at its own check:
+
+.. code-block:: text
+
+   registers:      BENCH FAIL: case seed_zero: output beat 12 is 700000000000040000000000000004000,
+                   expected 7ffe5003700133f58092dffc6f6d33f58 (at 12634.0 ns)
+   errors:         BENCH FAIL: case tiny_a: register 0x098 reads 0x00000040, expected 0x0000ffff
+                   (mask 0xffffffff) (at 118003.6 ns)
+   clustered:      BENCH FAIL: case long_normals: output beat 16 is 60001000000c700000000032000000000,
+                   expected 600000000000320000000032000000000 (at 95605.2 ns)
+   reset_register: BENCH FAIL: test mode: access after the register reset accepted at reg_clk edge 3,
+                   not the first (at 15480.7 ns)
 
 Mutants
 -------
@@ -400,5 +493,6 @@ given.
   rejects repeated indices and degenerate triples whatever the configuration,
   and nine of its 256 keypoints fail the ratio test even at a ratio of 255.
 
-Not checked by this bench: ``scan_in``, ``scan_out`` and ``test_mode`` (held at
-0), and the time from the pose record to ``DONE`` beyond the six-period bound.
+Not checked by this bench: ``scan_in``, ``scan_out`` and ``scan_en`` (held at
+0), ``test_mode`` beyond its effect on the resets, and the time from the pose
+record to ``DONE`` beyond the six-period bound.

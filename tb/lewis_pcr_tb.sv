@@ -241,6 +241,8 @@ module lewis_pcr_tb;
   int input_mode = 0;
   int input_next = 0;
   int input_gap = 0;
+  int input_flood = 0;
+  bit input_flooding = 1'b0;
   bit input_wrap = 1'b0;
   bit input_hold = 1'b0;
 
@@ -250,8 +252,17 @@ module lewis_pcr_tb;
       #(DRIVE_NS);
       if (!input_hold) begin
         s_axis_tvalid = 1'b0;
-        if (input_mode == 1 && !load_complete && input_next < input_count
-            && percent(input_random) >= input_gap) begin
+        input_flooding = 1'b0;
+        if (input_mode == 1 && input_flood > 0 && percent(input_random) >= input_gap) begin
+          input_random = xorshift(input_random);
+          s_axis_tdata = {input_random, xorshift(input_random), ~input_random, input_random ^ 32'hC3C3_3C3C};
+          s_axis_tuser = {1'b0, input_random[1:0]};
+          s_axis_tlast = input_random[2];
+          s_axis_tvalid = 1'b1;
+          input_flooding = 1'b1;
+        end
+        else if (input_mode == 1 && !load_complete && input_next < input_count
+                 && percent(input_random) >= input_gap) begin
           {s_axis_tlast, s_axis_tuser, s_axis_tdata} = input_words[input_next + 1];
           s_axis_tvalid = 1'b1;
         end
@@ -269,6 +280,7 @@ module lewis_pcr_tb;
   task automatic input_withdraw();
     input_mode = 0;
     input_hold = 1'b0;
+    input_flood = 0;
     s_axis_tvalid = 1'b0;
   endtask
 
@@ -364,7 +376,11 @@ module lewis_pcr_tb;
       fail("s_axis_tready high outside a load");
     end
     if (rst_n && s_axis_tvalid && s_axis_tready) begin
-      if (input_mode == 1) begin
+      if (input_mode == 1 && input_flooding) begin
+        track_input({s_axis_tlast, s_axis_tuser, s_axis_tdata});
+        input_flood--;
+      end
+      else if (input_mode == 1) begin
         track_input({s_axis_tlast, s_axis_tuser, s_axis_tdata});
         input_next++;
         if (input_wrap && input_next == input_count) input_next = 0;
@@ -402,7 +418,7 @@ module lewis_pcr_tb;
     if (!reg_rst_n && csr_ack) fail("csr_ack high while reg_rst_n is low");
     if (csr_ack && csr_ack_previous) fail("csr_ack high for two cycles");
     if (csr_ack && !csr_req_previous) fail("csr_ack without a request");
-    if (csr_ack && reg_edges_since_release < 3) begin
+    if (csr_ack && reg_edges_since_release < (test_mode ? 1 : 3)) begin
       fail("access accepted before the register domain left reset");
     end
     if (armed && csr_irq && reg_reset_previous) fail("csr_irq still high after a register reset edge");
@@ -417,6 +433,7 @@ module lewis_pcr_tb;
   // Register port master
   logic [31:0] csr_result = '0;
   longint csr_accept_clk = 0;
+  int csr_accept_edges = 0;
   bit csr_irq_at_ack = 1'b0;
   bit csr_abort_on_reset = 1'b0;
   bit csr_aborted = 1'b0;
@@ -445,6 +462,7 @@ module lewis_pcr_tb;
     end
     csr_result = csr_rdata;
     csr_accept_clk = last_reg_edge_clk;
+    csr_accept_edges = reg_edges_since_release;
     csr_irq_at_ack = csr_irq;
     if (!csr_aborted) begin
       if (csr_we && csr_rdata !== 32'h0) fail("csr_rdata not 0 in a write acknowledge");
@@ -676,11 +694,17 @@ module lewis_pcr_tb;
     end
   endtask
 
+  int dropped_extra = 0;
+
   task automatic check_expected_steps(input string what);
     logic [31:0] value;
     for (int index = 1; index <= register_count; index++) begin
       if (register_words[index][47:44] == EXPECT) begin
-        csr_expect(register_words[index][43:32], register_words[index][31:0], 32'hFFFF_FFFF, what);
+        value = register_words[index][31:0];
+        if (register_words[index][43:32] == DROPPED_BEATS && dropped_extra > 0) begin
+          value = value + 32'(dropped_extra) > 32'hFFFF ? 32'hFFFF : value + 32'(dropped_extra);
+        end
+        csr_expect(register_words[index][43:32], value, 32'hFFFF_FFFF, what);
       end
     end
   endtask
@@ -901,9 +925,10 @@ module lewis_pcr_tb;
     csr_expect(CONTROL, EARLY_ABORT_BIT, 32'hFFFF_FFFF, "CONTROL after an early-abort run");
   endtask
 
-  // Stream frame with a registers file of its own
-  task automatic stream_variant(input string stem, input int gap, input int ready, input bit use_irq);
-    load_case("stream", stem, stem);
+  // Input of one case with the outputs and registers of another
+  task automatic case_variant(input string input_stem, input string stem, input int gap, input int ready,
+                              input bit use_irq);
+    load_case(input_stem, stem, stem);
     configure();
     csr_write(INTERRUPT_ENABLE, {31'h0, use_irq});
     start_run(gap, ready, 1'b1, 1'b1);
@@ -914,8 +939,8 @@ module lewis_pcr_tb;
   // Input gaps and output backpressure
   task automatic test_backpressure();
     registration("stream", 45, 35, 1'b1);
-    stream_variant("threshold_a", 85, 90, 1'b0);
-    stream_variant("threshold_b", 5, 10, 1'b1);
+    case_variant("stream", "threshold_a", 85, 90, 1'b0);
+    case_variant("stream", "threshold_b", 5, 10, 1'b1);
   endtask
 
   // Register access
@@ -1077,14 +1102,24 @@ module lewis_pcr_tb;
     csr_expect(STATUS, DONE, BUSY | DONE, "STATUS after a refused start");
     note("writes while busy, start while busy and result update checked");
     registration("tiny_a", 0, 100, 1'b1);
+
+    // seed 0, which the draw replaces
+    case_variant("tiny_a", "seed_zero", 0, 100, 1'b1);
   endtask
 
   // Oversized sections and beats before a section start
   task automatic test_errors();
     registration("errors", 0, 100, 1'b0);
+
+    // enough beats outside a section to saturate DROPPED_BEATS
+    input_flood = 65600;
+    dropped_extra = input_flood;
+    note($sformatf("%0d beats outside a section ahead of case tiny_a", input_flood));
+    registration("tiny_a", 0, 100, 1'b1);
+    dropped_extra = 0;
   endtask
 
-  // One cell, one bucket, dense cluster
+  // One cell, one bucket, dense clusters
   task automatic clustered_case(input string stem);
     logic [31:0] keypoints;
     longint limit;
@@ -1101,6 +1136,7 @@ module lewis_pcr_tb;
   task automatic test_clustered();
     clustered_case("dense");
     clustered_case("bucket");
+    clustered_case("long_normals");
   endtask
 
   // Few targets and few correspondences
@@ -1214,6 +1250,26 @@ module lewis_pcr_tb;
     csr_write(INTERRUPT_ENABLE, 32'h1);
     expect_quiet(400);
     check_results_zero("results after the register reset");
+    registration("tiny_b", 0, 100, 1'b1);
+
+    // each reset straight from its pin in test mode, then a run
+    note("register reset and core reset in test mode");
+    test_mode = 1'b1;
+    reset_pulse(1'b0, 1'b1, RESET_MINIMUM_NS);
+    csr_request(1'b0, ID, 32'h0, 1'b1);
+    if (csr_result !== ID_VALUE) fail($sformatf("test mode: ID reads 0x%08h after the register reset", csr_result));
+    if (csr_accept_edges != 1) begin
+      fail($sformatf("test mode: access after the register reset accepted at reg_clk edge %0d, not the first",
+                     csr_accept_edges));
+    end
+    check_reset_values(1'b0, "register reset in test mode");
+    wait_idle(12);
+    check_results_zero("results after the register reset in test mode");
+    reset_pulse(1'b1, 1'b0, RESET_MINIMUM_NS);
+    wait_idle(16);
+    check_results_zero("results after the core reset in test mode");
+    registration("tiny_a", 0, 100, 1'b1);
+    test_mode = 1'b0;
     registration("tiny_b", 0, 100, 1'b1);
   endtask
 

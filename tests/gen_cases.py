@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Lewis-PCR test cases"""
 
+import itertools
 import math
 import os
 import random
@@ -355,6 +356,11 @@ def tiny(rng):
     second = write_case("tiny_b", strict, beats)
     assert first["registers"] != second["registers"], "tiny cases must differ in their results"
 
+    # A seed of 0 would hold the LFSR at 0 and repeat one index, so the draw starts from 1 instead.
+    zero = configuration(hypothesis_count=4, ratio=255, seed=0)
+    result = write_case("seed_zero", zero, beats, streams=("output",))
+    assert result["registers"]["STATUS"] & 4, "the seed_zero case must find a pose"
+
     # no keypoint, so that a run takes a few hundred cycles
     for name, count in (("empty_a", 4), ("empty_b", 6)):
         points = [point[:6] + (0,) for point in frame[:count]]
@@ -444,10 +450,36 @@ def few_targets(rng):
     write_case("few_10", config, beats)
 
 
+def normals(rng):
+    # Normals at the corners and edges of their range are up to 1.7 times too long. Along a diagonal
+    # line of points they drive A and B of the pair features past their limits, and in a cloud 1 m
+    # across, with corner and edge normals mixed, they do the same to y. Both signs occur in each.
+    corners = [list(corner) for corner in itertools.product((-2048, 2047), repeat=3)]
+    edges = []
+    for axis in range(3):
+        for pair in itertools.product((-2048, 2047), repeat=2):
+            edge = list(pair)
+            edge.insert(axis, 0)
+            edges.append(edge)
+    points = []
+    for index in range(16):
+        position = [6 * index + rng.randrange(-1, 2) for _ in range(3)]
+        points.append(position + rng.choice([corners[0], corners[-1]]))
+    for _ in range(32):
+        position = [300 + rng.randrange(0, 100), rng.randrange(0, 100), rng.randrange(0, 100)]
+        points.append(position + rng.choice(corners + edges))
+    keypoints = set(rng.sample(range(16), 3)) | set(rng.sample(range(16, 48), 5))
+    frame = flag(points, keypoints)
+    matrix = rotation(math.radians(10.0), 0.0, 0.0)
+    config = configuration(hypothesis_count=32, ratio=255, edge_tolerance=255, min_edge=0)
+    beats, _, _ = registration(rng, frame, matrix, [30.0, -20.0, 10.0], config)
+    write_case("long_normals", config, beats)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     steps = [("tiny", tiny), ("stream", stream), ("errors", errors), ("clustered", clustered),
-             ("few_targets", few_targets), ("workload", workload)]
+             ("few_targets", few_targets), ("workload", workload), ("normals", normals)]
     only = set(sys.argv[1:])
     for number, (name, step) in enumerate(steps):
         if only and name not in only:
