@@ -9,6 +9,7 @@ OUT := build/signoff
 all: check
 
 include flow/flow.mk
+include tests/own_checks.mk
 
 PLACED_ODB := build/flow/results/3_place.odb
 
@@ -25,7 +26,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # what every landing runs
-check: bench place check-floorplan check-floorplan-selftest signoff-early
+check: bench xreset-sim xreset-selftest place check-floorplan check-floorplan-selftest signoff-early
 
 # the whole sign-off run on the routed design
 signoff: final

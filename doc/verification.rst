@@ -496,3 +496,176 @@ given.
 Not checked by this bench: ``scan_in``, ``scan_out`` and ``scan_en`` (held at
 0), ``test_mode`` beyond its effect on the resets, and the time from the pose
 record to ``DONE`` beyond the six-period bound.
+
+Scan shift simulation
+---------------------
+
+The flow replaces every flop that has no asynchronous control with an SDFH
+scan flop and stitches 16 chains, with a ``DLLx1`` lockup latch on
+``reg_clk`` where a chain passes to ``clk`` flops (see the specification,
+section Scan insertion). The sign-off tool does not trace chains, so
+``tests/scan/run.sh`` flushes every chain of a gate-level netlist in Icarus.
+You run it on the final netlist, or on any netlist or flow database, with
+
+.. code-block:: sh
+
+   make scan-sim
+   make scan-sim SCAN_NETLIST=build/flow/results/4_cts.odb
+
+A database is first written out as a netlist without its physical-only cells,
+as the flow writes the final netlist. The script then takes these steps:
+
+#. It writes a Verilog model of every standard cell from the PDK's Liberty
+   files with Yosys ``read_liberty`` into ``build/scan/``. The Liberty clock
+   gate has no function, so the clock gate model of the top-level smoke test
+   (``tests/unit/top/icg_model.sv``) stands in for it. The SRAM macros are
+   empty modules (``tests/scan/sram_stubs.v``), because they take no part in
+   shift.
+#. ``tests/scan/trace_chains.py`` follows each ``scan_in`` pin through
+   buffers, inverters, ``SI`` pins and lockup latches to its ``scan_out``, and
+   so finds each chain's length, its lockup latches and whether it inverts
+   (SDFH has only ``QN``, so every flop inverts). The trace fails when a chain
+   forks, breaks, loops or reaches another ``scan_out``, when a scan flop is on
+   no chain, and when two chain lengths differ by more than one flop.
+#. The testbench holds ``test_mode`` and ``scan_en`` at 1 and both resets
+   released, and runs both clocks at 10 ns in phase. It shifts a pseudo-random
+   pattern, 64 bits longer than the longest chain, into each ``scan_in``. Each
+   ``scan_out`` must return its pattern after exactly that chain's length in
+   clock cycles, inverted if the chain inverts. An unknown bit after the flush
+   counts as a wrong bit.
+
+By default only the fan-in of the scan flops' ``SI``, ``SE`` and ``CLK``
+pins, of the latches and of ``scan_out`` is simulated, which takes a quarter
+to a third of the time. The cells that are left out feed only ``D`` pins,
+which ``scan_en`` deselects, so they cannot change what the chains shift. A flop whose ``SE`` is not at 1 captures an unknown value in
+that case and fails. ``tests/scan/run.sh --full`` simulates every cell.
+
+The table gives the results on the databases that the flow has reached, with
+the time of the whole script on a shared machine. Every chain holds 818 flops
+and one lockup latch and does not invert.
+
+=============================  ==========  ==========  ======  ======
+database                       cells       simulated   result  time
+=============================  ==========  ==========  ======  ======
+``3_place.odb``                97,980      13,399      pass    113 s
+``3_place.odb``, ``--full``    97,980      97,980      pass    404 s
+``4_cts.odb``                  109,006     18,598      pass    132 s
+=============================  ==========  ==========  ======  ======
+
+The four reset synchronizer flops (``DFFASRHQNx1``) have no scan input and
+stay off the chains, and the trace lists them.
+
+``make scan-sim-selftest`` damages three copies of the same netlist in the
+middle of chain 5 with ``tests/scan/damage_netlist.py``, and passes only if
+the check rejects each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Damage
+     - Rejected by
+   * - ``SI`` of two flops five places apart swapped
+     - the trace, with 5 scan flops on no chain and chain lengths from 813 to 818
+   * - ``SI`` of one flop tied low
+     - the trace, because the chain ends at the flop before it
+   * - ``SE`` of one flop tied low
+     - the simulation, in which chain 5 returns 882 unknown bits
+
+The simulation has no delays, so clock skew, hold at the lockup latches and
+the shift frequency are left to sign-off timing in the shift mode. Capture
+(``scan_en`` at 0 between shifts), the SRAM macros and the reset synchronizer
+flops are not covered.
+
+Four-state reset simulation
+---------------------------
+
+``tests/xreset/run.sh`` shows in Icarus that the RTL leaves reset with known
+control outputs, although every flop starts unknown (Icarus starts every
+variable at X, and no RTL flop has an initial value). Both clocks run at their
+functional periods, 888.889 ps and 4 ns, with their first rising edges at
+100 ps and 1.3 ns. Both resets are held low from time 0 for 24 ns, the minimum
+length of the interface specification (section Minimum reset length), and
+released together. The other inputs are idle, with ``test_mode`` and
+``scan_en`` at 0. You run it with
+
+.. code-block:: sh
+
+   make xreset-sim
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - When
+     - Signals
+     - Rule
+   * - from 1 ps to the release
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``csr_ack``
+     - 0, sampled every 25 ps
+   * - from the release to 251 ns
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``csr_ack``,
+       ``csr_irq``
+     - known, sampled every 25 ps
+   * - first ``reg_clk`` cycle after the release
+     - a read of ``ID``
+     - acknowledged within 16 cycles, with known data equal to 0x4C504352
+   * - then
+     - reads of ``STATUS`` until ``BUSY`` reads 0
+     - acknowledged, with known data, in at most 16 reads
+
+Icarus 13 cannot read some modules of the RTL, because of variable selects
+into packed arrays and of concurrent assertions. The script leaves ``rtl/``
+as it is and has Yosys (``read_slang``, the frontend that synthesis uses)
+write each of the modules below, flattened with the modules inside it, as one
+plain Verilog module of the same name into ``build/xreset/converted.v``.
+The other 23 modules are read as written.
+
+==========================  ===================================================================
+converted module            modules inside it
+==========================  ===================================================================
+``grid_gather``             ``gather_walk``, ``gather_distance``, ``gather_square``,
+                            ``gather_sort``, ``gather_keep``
+``feature_unit``            ``feature_pair``, ``feature_divider``
+``egress``                  none
+``correspondence_build``    none, converted at ``LANES`` = 2 (the top's value) and given the
+                            parameter back so that ``match_array`` can still set it
+==========================  ===================================================================
+
+The script fails if the converted modules hold an initial value (Yosys
+writes constant case tables as ROMs with an initial block, and those are
+allowed). The SRAM macros are the kit's behavioural models with their
+``specify`` blocks removed, because Icarus cannot parse them, and the clock
+gate is the model of the top-level smoke test.
+
+The run takes 3 s and passes. The read of ``ID`` returns 0x4C504352 and
+completes at 39.35 ns, and the first ``STATUS`` read returns 0x00000000 and
+completes at 51.35 ns.
+
+``make xreset-selftest`` runs three copies of the RTL that ``sed`` has damaged
+in ``build/xreset/selftest/``, and passes only if the check rejects each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Damage
+     - First report
+   * - ``csr_irq`` keeps its value in the register reset (``register_file``, read as written)
+     - ``csr_irq`` unknown at 24.001 ns
+   * - ``out_last`` loses its reset (``egress``, converted)
+     - ``m_axis_tlast`` unknown at 24.001 ns
+   * - ``s_axis_tready`` no longer gated by ``rst_n`` (``lewis_pcr``)
+     - ``s_axis_tready`` at x in reset at 0.001 ns
+
+Four-state simulation is optimistic, and some faults cannot show in it. An
+``if`` or ``case`` takes its else or default branch on an unknown condition,
+and a 0 to X clock edge counts as a rising edge, so a unit behind a gate with
+an unknown enable is still clocked. A closed clock gate that holds back a
+reset (the design review finding Synchronous reset cannot pass a closed clock
+gate) therefore passes here. The bench's
+``reset_random`` run covers that case. The run tries one phase of the clocks,
+both resets together and no traffic. Each reset alone and resets during
+transfers are left to the bench. Data outputs and SRAM contents may stay
+unknown and are not checked. The converted modules are simulated as Yosys
+reads them, not as written.

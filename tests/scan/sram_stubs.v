@@ -1,0 +1,17 @@
+// Empty SRAM macros for scan shift
+
+module fakeram_256x128 (output [127:0] rd_out, input [7:0] addr_in, input we_in, input [127:0] wd_in,
+                        input clk, input ce_in);
+endmodule
+
+module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in,
+                       input clk, input ce_in);
+endmodule
+
+module fakeram7_256x256 (output [255:0] rd_out, input [7:0] addr_in, input we_in, input [255:0] wd_in,
+                         input clk, input ce_in);
+endmodule
+
+module fakeram7_256x32 (output [31:0] rd_out, input [7:0] addr_in, input we_in, input [31:0] wd_in,
+                        input clk, input ce_in);
+endmodule
