@@ -11,6 +11,7 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(FLOW_SCRIPTS)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 888.889
 
 # SRAM macros
@@ -56,6 +57,19 @@ export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# The SRAM clock pins are taken off the net while the tree is built and then hung on the register tree.
+# Timing is repaired in the post-tree hook, after the constraints are read again against the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Final report
+# Give M8 and M9 their resistance, which the platform leaves out, so that the grid analysis can run.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
+export SKIP_REPORT_METRICS = 1
 
 # Routing layers
 # M8 and M9 carry only the power grid, and every third M7 track belongs to the chip buses.

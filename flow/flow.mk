@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) \
 
 FLOW_CHECK = openroad -exit -no_init -no_splash $(FLOW_ROOT)/flow/check_floorplan.tcl
 
-.PHONY: synth floorplan place place-timing place-picture check-floorplan check-floorplan-selftest flow-clean
+.PHONY: synth floorplan place cts global-route route final place-timing place-picture check-floorplan check-floorplan-selftest flow-clean
 
 synth:
 	$(FLOW_MAKE) synth
@@ -30,6 +30,19 @@ floorplan:
 
 place:
 	$(FLOW_MAKE) place
+
+cts:
+	$(FLOW_MAKE) cts
+
+global-route:
+	$(FLOW_MAKE) grt
+
+route:
+	$(FLOW_MAKE) route
+
+# Fill, final report, netlist and GDS
+final:
+	$(FLOW_MAKE) finish
 
 place-timing: place
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FUNC_SDC=$(FLOW_ROOT)/constraints/func.sdc \

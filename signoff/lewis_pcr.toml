@@ -43,12 +43,24 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches between the reg_clk and clk parts of each scan chain"
 
+# inputs that no record or register reads
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "registers are whole 32-bit words, so address bits [1:0] are ignored, and no input record uses data bits [127:126]"
+
 # clock domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage", "u_register_reset_sync.second_stage"]
+modes = ["func"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, which holds both ends of the toggle crossings in reset"
 
 [[crossing]]
 scheme = "other"
