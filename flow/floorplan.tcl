@@ -23,24 +23,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core at 46% and 1.2:1
-set utilization 0.46
-set aspect 1.2
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / $aspect)}]
-
-# Round the rows to 4 modulo 8
-# Macros flush north keep their orientation in y and those flush south are flipped, and their M4 pins sit
-# 0.012 um above a multiple of 0.048 um from their origin. With the core origin at 1.08 um and a row count of
-# 4 modulo 8, both sets land on the M4 tracks (0.012 + k * 0.048 um).
+# Frozen outline
+# The core was sized at RTL freeze from the frozen netlist: 12,962 um2 of cells (scan flops counted, buffers
+# left out) and 13,662 um2 of macros at 46% and 1.2:1, rounded to 812 rows (4 modulo 8, so that the pins of
+# flipped and unflipped macros both land on M4 tracks) and to whole sites.
+set rows 812
 set row_height 0.27
-set rows [expr {int(floor($height / $row_height))}]
-set rows [expr {$rows - ($rows - 4) % 8}]
-if {$height - $rows * $row_height > 4 * $row_height} { incr rows 8 }
 set height [expr {$rows * $row_height}]
-
-set site_width 0.054
-set width [expr {round($aspect * $height / $site_width) * $site_width}]
+set width 263.088
 
 # Place the core
 set origin 1.08
@@ -51,5 +41,5 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_right + $orig
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
-puts [format "Floorplan: core %.3f x %.3f um, %d rows, utilization %.1f%%" $width $height $rows \
+puts [format "Floorplan: core %.3f x %.3f um, %d rows, utilization %.1f%% (46%% at freeze)" $width $height $rows \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]

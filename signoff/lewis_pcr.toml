@@ -83,3 +83,14 @@ reason = "the configuration is copied into the core only at a start, which the s
 scheme = "qualified"
 from = ["u_core_crossing.held_result"]
 reason = "results are copied into the register file only on a done, which the synchronized done toggle qualifies, and are held from two cycles after the finish"
+
+# outline frozen at RTL freeze: 46% and 1.2:1
+[[goal]]
+figure = "core_width_um"
+min = 263.087
+max = 263.089
+
+[[goal]]
+figure = "core_height_um"
+min = 219.239
+max = 219.241
