@@ -10,6 +10,7 @@ all: check
 
 include flow/flow.mk
 include tests/own_checks.mk
+include flow/checks.mk
 
 PLACED_ODB := build/flow/results/3_place.odb
 
@@ -26,11 +27,16 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # what every landing runs
-check: bench xreset-sim xreset-selftest place check-floorplan check-floorplan-selftest signoff-early
+check: bench xreset-sim xreset-selftest check-matching check-matching-selftest place check-floorplan check-floorplan-selftest \
+	signoff-early
 
-# the whole sign-off run on the routed design
+# The whole level from a clean checkout: the flow to GDS, the sign-off run and the own checks. Every check
+# runs even after a failure, and the target fails if any of them did.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full || status=1; \
+	$(MAKE) -k own-checks own-checks-selftest scan-sim scan-sim-selftest xreset-sim || status=1; \
+	exit $$status
 
 lock:
 	signoff lock

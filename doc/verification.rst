@@ -468,6 +468,75 @@ read, as the memory ports are specified, and no unit reads the held value after
 a write. No port can show the change. A copy of the RTL with the mutant passes
 all twelve runs.
 
+Own checks
+----------
+
+Some targets of the specification are not measured by the sign-off tool, so
+the project checks them with short scripts of its own. Each prints one
+``PASS`` or ``FAIL`` line per rule and exits with an error if any rule fails
+or if its input is missing or cannot be parsed. Each has a self-test target
+(the name with ``-selftest``) that damages a copy of its input and requires
+the named rules to fail. ``make signoff`` runs all of them and their
+self-tests after the flow (``make own-checks own-checks-selftest``), and
+``make check`` runs the matching check and its self-test in CI.
+
+========================  ============================  ==============================
+target                    command                       rules
+========================  ============================  ==============================
+M7 reservation, overflow  ``make check-reservation``    Floorplan, Routing checks
+utilization, outline      ``make check-utilization``    Floorplan, Routing checks
+clock tree                ``make check-clocks``         Clocks, resets and sequencing,
+                                                        Clock tree
+SLVT share                ``make check-vt``             below
+matching cycles           ``make check-matching``       below
+========================  ============================  ==============================
+
+SLVT share
+~~~~~~~~~~
+
+``flow/check_vt.tcl`` counts the standard cells of the routed database by the
+flavour in their names (``_L``, ``_R`` and ``_SL``) and fails if more than 35%
+are SLVT, or if a cell has none of the three. Taps, fill, decaps and other
+physical-only cells (by their LEF class) and the macros are not counted. Tie
+cells are. The self-test swaps LVT and RVT cells of a copy to their SLVT twins
+until 40% are SLVT.
+
+On ``4_cts.odb`` of the build through the clock tree
+(``make check-vt CHECK_ODB=build/flow/results/4_cts.odb``), 11,333 of
+108,997 cells are SLVT, 10.4%.
+
+=======  ========  =========  ===========  ================
+flavour  cells     share      area         share of area
+=======  ========  =========  ===========  ================
+LVT      22,069    20.2%      5,764 um2    39.5%
+RVT      75,595    69.4%      7,491 um2    51.3%
+SLVT     11,333    10.4%      1,347 um2    9.2%
+=======  ========  =========  ===========  ================
+
+Matching cycles
+~~~~~~~~~~~~~~~
+
+The match unit testbench prints ``FIGURE last_correspondence_cycle N`` for
+each full-size case (``K = T = 256``), where ``N`` counts from the cycle in
+which ``start`` is sampled to the cycle in which the last correspondence is
+written. ``tests/unit/match/check_cycles.py`` reads the logs of the 2, 4 and 8
+lane runs and fails if a figure lies above ``65,536/L + 2L + 20``, the bound
+that the specification derives in its matching section, or below
+``65,536/L``, or if a log has no figure. ``make check-matching`` runs the unit
+test and then the check, in about a minute. The self-test raises the figure of
+case 0 at two lanes to 99,999 and removes every figure from the four-lane log.
+
+=====  ==========  ==========  ==========
+L      case 0      case 1      bound
+=====  ==========  ==========  ==========
+2      32,792      32,792      32,792
+4      16,412      16,412      16,412
+8      8,228       8,228       8,228
+=====  ==========  ==========  ==========
+
+Every figure equals its bound, so the matching phase has no cycle beyond the
+pipeline that the specification counts. The design is built at L = 2.
+
 Open points
 -----------
 

@@ -27,10 +27,11 @@ The L = 4 column is the run ``place_full_rtl`` and the L = 2 column the run
 ``place_two_lanes``, whose cell figure is the core area at 46% less the
 macros.
 
-The floorplan script (``flow/floorplan.tcl``) repeats this sum on the
-synthesized netlist each time it runs, counting every ``DFFHQN`` flop at the
-area of the ``SDFH`` flop that replaces it. The outline is fixed at RTL
-freeze.
+The outline was fixed at RTL freeze (run ``rtl_freeze``) at a core of
+263.088 x 219.240 um and a die of 265.248 x 221.400 um. The floorplan script
+(``flow/floorplan.tcl``) sets that outline and still repeats the sum on the
+synthesized netlist, counting every ``DFFHQN`` flop at the area of the
+``SDFH`` flop that replaces it, to report the utilization.
 
 Core origin and row count
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -211,6 +211,87 @@ or 8 ns the same test reports spurious starts and lost done events, and at
 12 ns and 16 ns it passes for the phases that it tries, which do not include
 the worst case of the table.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is judged by the latency of the rising clock edge at every register
+clock pin, in the functional mode. ``flow/check_clocks.tcl`` reads it from
+OpenSTA with one corner loaded per session, because with several corners
+loaded the latency behind a clock gate can mix them. It removes the 5% derates
+first, so the figures describe the tree alone. Each register is assigned to
+the clock gate or port found by walking back through the tree's buffers, and
+the SRAM clock pins are reported apart from the registers.
+
+The specification sets no bar on the tree, so the bars below are derived from
+the ``clk`` period of 888.889 ps. They hold at both corners and for both
+clocks. ``reg_clk`` would allow more for setup, but its hold repair does not
+scale with its period.
+
+==============================  =========  ===================================
+figure                          bar        reason
+==============================  =========  ===================================
+insertion delay, latest         440 ps     The derates take up to 10% of the
+register                                   clock path that launch and capture
+                                           do not share, so 440 ps costs at
+                                           most 44 ps, 5% of the period.
+skew within a gated branch      44 ps      A branch clocks one unit, whose
+                                           paths mostly stay inside it, so its
+                                           skew falls on nearly every path of
+                                           the unit.
+global skew, latest less        89 ps      Paths between units are few and
+earliest register of a clock               start and end at registers, so they
+                                           can give up twice a branch's share.
+SRAM clock pin against the      44 ps      A macro clocked late moves its
+mean register latency                      input hold (63 ps with the
+                                           uncertainty) later by the same
+                                           amount, on every address and data
+                                           pin. One clocked early takes that
+                                           time from its read path.
+==============================  =========  ===================================
+
+The ungated part of ``clk`` (sequencer, crossings and memory wrappers) spans
+the whole die and is held to the global bar only. The check also fails if a
+register's clock cannot be traced to a gate or a port, or if any macro has no
+clock at its clock pin.
+
+``make check-clocks`` runs four sessions through ORFS, so that each corner's
+Liberty files are the flow's own: the slow and fast corners of ``4_cts.odb``
+with parasitics estimated from the placement (clock wires on M5, as the flow
+estimates them), and of ``6_final.odb`` with ``6_final.spef``. A missing SPEF
+fails the final sessions. ``make check-clocks-selftest`` moves one match array
+flop and ``u_point_bank0``'s clock pin from their leaves to the ``clk`` port
+in a copy of ``4_cts.odb``, and the global skew and SRAM rules must fail.
+
+Figures from ``4_cts.odb`` of the build through the clock tree, in ps
+(``make check-clocks-cts-slow check-clocks-cts-fast``):
+
+==================================  ==================  ==================
+figure                              slow                fast
+==================================  ==================  ==================
+``clk`` registers, min/mean/max     348.5/383.9/436.8   213.3/231.4/288.5
+``clk`` global skew                 88.3                75.1
+``u_ingress_gate``, 615 registers   57.1 (fails)        47.7 (fails)
+``u_gather_gate``, 1,105            25.0                25.8
+``u_feature_gate``, 3,269           43.7                29.7
+``u_match_gate``, 2,578             21.9                18.7
+``u_scoring_gate``, 3,358           29.0                19.8
+``u_egress_gate``, 169              65.2 (fails)        66.3 (fails)
+``clk`` ungated, 1,475              69.5                48.2
+SRAM clock pins, min/mean/max       421.0/451.5/475.2   262.6/285.1/304.3
+worst SRAM against register mean    +91.3 (fails)       +72.9 (fails)
+``reg_clk``, 539 registers          192.5/217.3/239.9   122.8/133.4/151.5
+``reg_clk`` global skew             47.4                28.7
+==================================  ==================  ==================
+
+Insertion delay and global skew pass at this stage, within 4 ps and 1 ps of
+their bars at the slow corner, and three rules fail. The ingress and egress
+branches exceed 44 ps at both corners. Every SRAM is clocked after the
+register mean, from 31 ps (``u_correspondences``) to 73 ps
+(``u_point_bank3``) at the fast corner and from 37 ps to 91 ps at the slow
+one. Only ``u_correspondences`` and ``u_target_descriptors`` are within the
+bar at both corners, and the four point banks are the latest.
+The final database has not been checked yet.
+
 Scan
 ~~~~
 

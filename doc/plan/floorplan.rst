@@ -184,3 +184,75 @@ M7 power landings       no M7 power shape within 0.048 um of a reserved track's 
 
 The self-test moves one macro off its edge and removes one reservation
 obstruction in a copy of the database, and the check must fail on it.
+
+Routing checks
+~~~~~~~~~~~~~~
+
+Two more checks hold the routed design to the floorplan's targets, which the
+sign-off tool does not measure. They read ``6_final.odb`` unless you name
+another database with ``CHECK_ODB``, and ``make signoff`` runs them after the
+flow.
+
+==============================  ==============================================
+command                         passes when
+==============================  ==============================================
+``make check-reservation``      every reserved M7 track is still blocked, no
+                                M7 shape of the block comes within 0.048 um of
+                                a reserved track's centre, and every
+                                congestion table in ``5_1_grt.log`` ends with
+                                zero overflow
+``make check-utilization``      cells and macros fill 46% of the core within 2
+                                points, and the core is 1.2:1 within 1%
+==============================  ==============================================
+
+``flow/check_reservation.tcl`` takes the reserved tracks from the database's
+own M7 grid, every third track from the first, as the reservation script
+does. It reads every M7 shape that the block can own: signal wires and the M7
+layers of their vias, power wires and vias, block pins, fill, and any cell or
+macro whose master draws on M7 (judged by its whole outline, since no master
+of the kit does). It counts the shapes of each kind, and a routed database
+with no signal wire at all fails. The check reads every congestion table in
+the global route log (the flow's first pass prints one, and the incremental
+passes after repair print none). It fails if any table has a total overflow
+other than 0 or no total row, if no table is found or if the log holds an
+error.
+
+``flow/check_utilization.tcl`` counts as the plan does, cells with scan flops
+and clock gates but without buffers or taps, plus the macros, and it also
+reports the total with buffers and taps. Fill cells and decaps count in
+neither figure. The band of 2 points is the floorplan check's. It covers the
+row rounding of the floorplan script (under 0.3 points) and the gates that
+timing repair upsizes after placement, which the outline, fixed at RTL freeze,
+cannot follow. Buffers that repair adds are not counted, because they follow
+timing rather than the function.
+
+Each check has a self-test. ``make check-reservation-selftest`` puts a signal
+wire, a VDD strap and a pin on three reserved tracks of a copy of the
+database, sets every total overflow of a copy of the log to 7 and appends a
+congestion header with no table, and requires each of these to fail.
+``make check-utilization-selftest`` adds unplaced ``SDFHx4`` flops worth 3%
+of the core to a copy, which must fail.
+
+The global route of the build through the clock tree ran with the
+reservation in place (``make check-reservation
+CHECK_ODB=build/flow/results/5_1_grt.odb``). Its log holds one congestion
+table, which ends with a total overflow of 0. M7 offers global routing 686,165
+resources after the reservation and the layer adjustment, and the route uses
+966 of them (0.14%). The 1,382 reserved tracks are all still blocked, and none of
+the grid's 1,238 M7 power shapes comes near one. The signal wire rule fails on
+that database, which has no detailed routing yet. The detailed route has not
+been checked.
+
+The newest utilization figures, from ``4_cts.odb`` of the same build
+(``make check-utilization CHECK_ODB=build/flow/results/4_cts.odb``):
+
+==================================  ==============  ==========  ==========
+item                                count           area        of core
+==================================  ==============  ==========  ==========
+cells, buffers and taps aside       93,096          13,086 um2  22.7%
+buffers                             15,901          1,516 um2   2.6%
+taps                                8,216           240 um2     0.4%
+macros                              9               13,662 um2  23.7%
+utilization as the plan counts it                               46.4%
+with buffers and taps                                           49.4%
+==================================  ==============  ==========  ==========

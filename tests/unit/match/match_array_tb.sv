@@ -58,6 +58,7 @@ module match_array_tb;
     int errors = 0;
     int start_cycle = 0;
     int first_copy_cycle = 0;
+    int last_write_cycle = 0;
     int cycle = 0;
     int write_count = 0;
     int done_count = 0;
@@ -175,6 +176,7 @@ module match_array_tb;
                     errors++;
                 end
                 write_count <= write_count + 1;
+                last_write_cycle <= cycle;
             end
             if (correspondence_ce && !correspondence_we && !copying) begin
                 copying <= 1'b1;
@@ -298,6 +300,7 @@ module match_array_tb;
                 bound = 65536 / LANES + 2 * LANES + 24 + int'(correspondence_count);
                 $display("case %2d: matching %0d cycles, start to done %0d cycles, bound %0d",
                          number, first_copy_cycle - start_cycle - 1, cycles, bound);
+                $display("FIGURE last_correspondence_cycle %0d lanes %0d case %0d", last_write_cycle - start_cycle, LANES, number);
                 if (cycles > bound || cycles < 65536 / LANES + int'(correspondence_count)) begin
                     $display("ERROR case %0d: %0d cycles from start to done, outside %0d to %0d",
                              number, cycles, 65536 / LANES + int'(correspondence_count), bound);
