@@ -1,4 +1,4 @@
-# Lewis-PCR placement picture
+# Lewis-PCR layout picture
 
 import os
 import struct
@@ -6,7 +6,7 @@ import zlib
 
 import klayout.db as db
 
-# Read the placed DEF with the kit's views
+# Read the DEF with the kit's views
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = (
@@ -42,7 +42,7 @@ def fill(box, colour):
 
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.lower().startswith("via"):
+    if name.lower().startswith("via") or name.startswith(("FILLER", "DECAP")):
         continue
     if name.startswith("fakeram"):
         kind = "macro"

@@ -5,3 +5,4 @@ place_full_rtl,detailed placement,-121.7,-9760,11.3,,,30772
 place_two_lanes,detailed placement,-33.2,-323,11.3,,,27441
 cts_first_tree,clock tree (hold stopped),-54.4,-566,-275.7,,,
 cts_global_route,global route,-10.8,-558,9.3,0,,28318
+route_first_pass,final (signoff FAIL),-8.9,-28.6,-123.1,0,146,28318

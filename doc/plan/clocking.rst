@@ -211,6 +211,29 @@ or 8 ns the same test reports spurious starts and lost done events, and at
 12 ns and 16 ns it passes for the phases that it tries, which do not include
 the worst case of the table.
 
+Clock tree construction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the flow's tree builder from BUFx12 cells, with clock
+wires estimated on M5, and then completed by two hooks of the project's own
+(``flow/clock_tree_prepare.tcl`` and ``flow/clock_tree_finish.tcl``).
+
+The SRAM clock pins are taken off ``clk`` before the tree is built, because
+the builder would give the macros a tree of their own. Afterwards each macro
+gets a BUFx12 of its own beside its clock pin, driven from the net that drives
+the leaf buffer of the macro's read-data register, so that the macro is
+clocked at the leaf level of the register tree. A macro joined straight to
+that leaf net saw a 738 ps slew and missed hold by 358 ps (run
+``cts_global_route``).
+
+The six gated branches and the free branch of ``clk`` are then balanced. The
+hook measures the mean latency of each branch's registers at the slow corner
+and puts a chain of BUFx12 stages (about 22 ps each) ahead of every clock gate,
+or ahead of the free branch's first buffer, that is early by more than half a
+stage. On the first pass this brought the branch means from 347 to 378 ps to
+369 to 387 ps. Only then are the constraints read again against the built tree
+and setup and hold repaired.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -8,77 +8,85 @@ and the best rigid pose out on a 128-bit AXI4-Stream output. It is one flat ASAP
 1.125 GHz core clock, a 250 MHz register port and nine SRAM macros, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placed layout](runs/place_two_lanes.png)
+![Routed layout](runs/route_first_pass.png)
 
-The design is not signed off. The figures below come from commit cf10e70 for the flow and 7603975 for the
-bench, whose RTL is the same. The RTL, its reference model and the testbench are complete at full size, and
-the flow runs through placement. Clock tree, routing and sign-off in both modes have not been run yet.
+The design is routed to GDS but not signed off. The RTL and the outline are frozen (`runs/rtl_freeze.rst`),
+and the whole sign-off run on the first routed database ends in SIGNOFF FAIL on four checks (drc, slack,
+clocks, electrical), each miss listed in `signoff/pending` (`runs/route_first_pass.rst`). The layout
+figures below come from that run, made from the frozen RTL and the flow as committed with it; the bench
+figures come from the same sign-off run.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| registration time | at most 900,000 cycles | 770,972 cycles | bench `workload` |
-| scoring time | at most 530,000 cycles | 468,798 cycles | bench `workload` |
-| matching time | 65,536/L cycles plus the pipeline | L = 2: last correspondence by cycle 32,792 | `tests/unit/match/run.sh` |
-| bit-exact results | every output equals the model | 12 of 12 bench runs pass | `signoff --only lock,design,bench,mutants`, commit cf10e70 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 caught | `make bench` |
-| core clock, SS 0.63 V 100 C | 888.889 ps, 27 ps setup uncertainty | placed WNS -33.2 ps, TNS -0.32 ns, ideal clocks | `runs/place_two_lanes.rst` |
-| register clock | 4 ns, 120 ps setup uncertainty | inside the placed figure above | same run |
-| scan | 16 balanced chains | 16 chains of 818 flops, 16 lockup latches | same run |
+| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `route_first_pass` |
+| scoring time | at most 530,000 cycles | 468,798 cycles | same |
+| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching` |
+| bit-exact results | every output equals the model | 12 of 12 runs on RTL, 24 of 24 on both netlists | `route_first_pass` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | same |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 | same |
+| core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | -8.9 ps on 13 endpoints (TT +138.2, FF +197.6) | same |
+| hold, every corner | at least 0 | func -3.6 ps (1 endpoint, FF); shift -123.1 ps (118 endpoints) | same |
+| register clock | 4 ns, 120 ps setup uncertainty | inside the figures above | same |
+| clock slew at registers, TT | at most 60 ps | 174.7 ps on 43 egress flops | same |
+| scan | 16 balanced chains | 16 chains of 818 flops, flushed in simulation | `make scan-sim` on the final netlist |
 | clock gating | one gate a unit | 6 gates (the hypothesis unit and scoring pipeline share one) | RTL |
-| SLVT share | at most 35% of cells | 10.6% of logic cells | same run |
-| outline | 1.2:1 at 46% utilization | core 263.088 x 219.240 um, 46.2% (not frozen) | same run |
-| pins, macro placement, channels | plan's sides, edges and widths | floorplan check: 0 of 27 rules failed | same run |
-| M7 reservation | one track in three free of block metal | 1,382 of 4,145 tracks blocked; 0 of 1,238 M7 power shapes on them | same run |
-| size | about 50,000 cells | 99,589 cells (125,244 at L = 4 in the first synthesis) | same run, `runs/place_full_rtl.rst` |
-| global route with the reservation | zero overflow | not run | |
-| static IR drop | at most 3% per rail | not run | |
-| port budgets, hold, shift mode, FF corner | as the limits state | not run after placement | |
+| SLVT share | at most 35% of cells | 10.8% of 109,660 cells | `make check-vt` |
+| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.248 x 221.400 um, 46.4% | `rtl_freeze`, `make check-utilization` |
+| M7 reservation | one track in three free of block metal | 0 of 149 signal and 1,238 power M7 shapes on 1,382 reserved tracks | `make check-reservation` |
+| global route with the reservation | zero overflow | 0 | `cts_global_route` |
+| routing and DRC | no violation | router 0; DRC 146 markers in 2 power-grid via rules | `route_first_pass` |
+| LVS, equivalence, crossings | pass | pass | same |
+| static IR drop | at most 3% per rail | 2.87% VDD, 1.82% VSS at 60.3 mW | same |
+| clock tree | own bars (plan, clocking section) | skew 84.0 ps, insertion 402.9 ps; three branches and the SRAM pins over their bars | `make check-clocks` |
+| size | about 50,000 cells | 99,589 cells (125,244 at L = 4 in the first synthesis) | `place_two_lanes`, `rtl_freeze` |
 
-Figures that rest on the SRAM macros' typical-only timing view are estimates.
+Figures that rest on the SRAM macros' typical-only timing view, and the power and IR drop that include their
+stated powers, are estimates.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst` with its unit sections, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the bit-exact reference model (`model/`), the whole RTL at full size with the match
-array at L = 2, the self-checking testbench with twelve runs (`tb/`, `doc/verification.rst`), the constraints
-for both modes, and the flow through placement with the floorplan, power grid, M7 reservation, scan swap and
-stitch and the floorplan check.
+Closed: the specification, review table, reference model, the RTL at full size with L = 2 (frozen), the
+testbench, constraints for both modes, and the flow to GDS with the designed clock tree (SRAMs on leaf
+buffers of their own, gated branches balanced by buffer chains), the M7 reservation, scan and power grid.
+Sign-off passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions and goals.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- Size. The first synthesis of the full RTL (L = 4) gave 125,244 cells against the planned 50,000. The match
-  array was then set to L = 2, the lane count nearest the plan, and the scoring and feature units were made
-  smaller with bit-exact results. The synthesized netlist now holds 99,589 cells, still twice the plan, and
-  the grid gather, feature unit and scoring unit each remain about twice their planned sizes.
-- Placed timing. WNS -33.2 ps at placement with ideal clocks, within the aim of about -44 ps. The worst paths
-  are a shared multiplier of the feature unit and the scoring unit's inlier decision
-  (`runs/place_two_lanes.rst`). Hold, the fast corner and the shift mode are not yet timed.
-- Two mutants survive (the translation step in `rtl/hypothesis_unit.sv` and the read-data hold of the
-  correspondence memory's wrapper). Neither changes anything that a port can show, for the reasons given in
-  `doc/verification.rst`.
-- The crossings are listed as `[[crossing]]` entries in `signoff/lewis_pcr.toml`, but the crossings check
-  needs the final netlist and has not run yet. Coverage, gate-level simulation, the scan shift simulation and
-  the four-state reset simulation have not been run either.
-- `make check` takes about 45 minutes on a clean clone (synthesis 6 and global placement 12 of them, on 8
-  threads), over the 20 minutes that CI aims at.
+- DRC: 118 M6 width and 28 V7 enclosure markers, all on the power grid's M5 to M8 via stacks.
+- Timing: the functional mode misses setup by 8.9 ps and hold by 3.6 ps. The shift mode was never repaired,
+  and misses hold by up to 123 ps on 118 paths from `reg_clk` to `clk` and removal by 54 ps at the register
+  reset synchronizer.
+- Clock tree: the egress branch has no leaf buffers (175 ps slew), three branches exceed the own 44 ps skew
+  bar, and the SRAM clock pins sit up to 67 ps after the register mean.
+- Electrical: 28 scan ports have no port buffer, and 10 scan links exceed the 320 ps slew limit.
+- Size: 99,589 cells against the planned 50,000. The grid gather, feature unit and scoring unit are each
+  about twice their plan.
+- `make check` takes about 45 minutes on a clean clone, over the 20 minutes that CI aims at.
 
 ## Use
 
-The test command is `make check`. It runs the sign-off tool on the lock, the design description, the bench
-and the mutants, the flow through placement, the floorplan check and its self-test on a damaged copy, and the
-sign-off tool's early check of the placed database. It needs these installed tools: `signoff` (the project's
-sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator, KLayout and Python 3.
+The test command is `make check`. It runs the sign-off tool on the lock, the design description, the bench,
+coverage and the mutants, the four-state reset simulation and the matching-cycle check with their self-tests,
+the flow through placement, the floorplan check and its self-test on a damaged copy, and the sign-off tool's
+early check of the placed database. It needs these installed tools: `signoff` (the project's sign-off),
+OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout and Python 3.
 
 | command | result |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make bench` | lock, design, bench and mutants in `build/signoff/bench` |
-| `make synth`, `make floorplan`, `make place` | the flow stages under `build/flow/results` |
+| `make bench` | lock, design, bench, coverage and mutants in `build/signoff/bench` |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages under `build/flow/results` |
+| `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run and every own check (about 4 hours on 8 threads) |
+| `make handoff` | GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff` |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make scan-sim`, `xreset-sim` | the scan flush through every chain, and the four-state reset simulation |
+| `make own-checks` | M7 reservation and overflow, SLVT share, utilization, clock tree, matching cycles |
 | `make signoff-early` | the early check of constraints and taps |
 | `tests/unit/*/` | unit tests of each block against the model |
 
+Each own check has a `-selftest` target that damages a copy of its input and expects it to fail.
 `build/` is a scratch folder and is never committed.
