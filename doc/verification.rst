@@ -302,8 +302,9 @@ run                 time       result
 ==================  =========  ==================================================
 
 The whole command takes about 12 minutes on 4 cores, of which the mutants take
-711 s and the bench, with its build, 47 s. Gate-level runs have not been run
-with this bench.
+711 s and the bench, with its build, 47 s. The gate-level runs of this bench
+(sign-off gatesim, on the synthesized and the final netlist from three random
+starts and from all ones) pass 24 of 24 in run ``route_first_pass``.
 
 Coverage
 --------

@@ -313,7 +313,14 @@ register mean, from 31 ps (``u_correspondences``) to 73 ps
 (``u_point_bank3``) at the fast corner and from 37 ps to 91 ps at the slow
 one. Only ``u_correspondences`` and ``u_target_descriptors`` are within the
 bar at both corners, and the four point banks are the latest.
-The final database has not been checked yet.
+On the routed database with its extracted parasitics (``make
+check-clocks-final-slow check-clocks-final-fast``, run ``route_first_pass``)
+insertion delay and global skew pass (402.9 and 84.0 ps at the slow corner),
+and four rules fail: the feature, ingress and egress branches (67.9, 63.1 and
+50.9 ps at the slow corner) and the SRAM clock pins, up to 67.2 ps after the
+register mean. The SRAMs' own leaf buffers hang on level-4 nets of the register
+tree, and the four point banks and the cell directory share one of them, so
+that net spans both the north and the south edge of the west half.
 
 Scan
 ~~~~

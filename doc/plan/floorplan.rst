@@ -239,9 +239,9 @@ CHECK_ODB=build/flow/results/5_1_grt.odb``). Its log holds one congestion
 table, which ends with a total overflow of 0. M7 offers global routing 686,165
 resources after the reservation and the layer adjustment, and the route uses
 966 of them (0.14%). The 1,382 reserved tracks are all still blocked, and none of
-the grid's 1,238 M7 power shapes comes near one. The signal wire rule fails on
-that database, which has no detailed routing yet. The detailed route has not
-been checked.
+the grid's 1,238 M7 power shapes comes near one. On the routed database
+(``make check-reservation``, run ``route_first_pass``) none of the 149 signal
+shapes and 1,238 power shapes on M7 lies on a reserved track.
 
 The newest utilization figures, from ``4_cts.odb`` of the same build
 (``make check-utilization CHECK_ODB=build/flow/results/4_cts.odb``):
