@@ -64,7 +64,7 @@ Open (each in `signoff/pending` with its figure):
 - Electrical: 28 scan ports have no port buffer, and 10 scan links exceed the 320 ps slew limit.
 - Size: 99,589 cells against the planned 50,000. The grid gather, feature unit and scoring unit are each
   about twice their plan.
-- `make check` takes about 45 minutes on a clean clone, over the 20 minutes that CI aims at.
+- `make check` takes 28 minutes on a clean clone of 39c1f23 with an empty home folder, over the 20 minutes that CI aims at.
 
 ## Use
 
