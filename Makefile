@@ -29,7 +29,8 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # what every landing runs
-check: bench xreset-sim xreset-selftest check-matching check-matching-selftest place check-floorplan check-floorplan-selftest \
+# The flow comes first, so that make -j2 runs the bench beside it.
+check: place bench xreset-sim xreset-selftest check-matching check-matching-selftest check-floorplan check-floorplan-selftest \
 	signoff-early
 
 # The whole level from a clean checkout: the flow and its ECO to GDS, the sign-off run and the own checks. Every

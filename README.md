@@ -74,10 +74,10 @@ Open (each in `signoff/pending` with its figure):
 
 ## Use
 
-The test command is `make check`. It runs the sign-off tool on the lock, the design description, the bench,
+The test command is `make -j2 check`. It runs the sign-off tool on the lock, the design description, the bench,
 coverage and the mutants, the four-state reset simulation and the matching-cycle check with their self-tests,
 the flow through placement, the floorplan check and its self-test on a damaged copy, and the sign-off tool's
-early check of the placed database. It needs these installed tools: `signoff` (the project's sign-off),
+early check of the placed database, with the bench beside the flow. It needs these installed tools: `signoff` (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout and Python 3.
 
