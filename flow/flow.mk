@@ -8,8 +8,9 @@ FLOW_THREADS ?= 8
 # Run ORFS from its own tree with every output under build/flow
 # DFFHQx4 has no scan twin, and the platform's own list bars the scan flops and clock gates, so the list is
 # replaced on the command line, where the platform cannot overwrite it.
+# ORFS runs its steps one at a time (-j1), because some of its targets are written as side effects of others.
 # $(1) is the work folder of the run.
-orfs_make = $(MAKE) -C $(FLOW_HOME) \
+orfs_make = $(MAKE) -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(1) \
 	RESULTS_DIR=$(1)/results \
