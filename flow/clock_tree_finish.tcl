@@ -124,51 +124,94 @@ proc clock_mean {clock} {
 # The tree builder leaves the registers of one branch up to 95 ps apart where they spread over much of the
 # core (ingress, egress, feature unit), and neighbouring scan flops on two such leaves then need hold buffers
 # on their shift path. Each leaf buffer whose registers are early against the upper quartile of its branch's
-# leaves, by more than half a stage, gets up to four BUFx4 stages ahead of it. The few latest leaves are left
-# as they are, so that one far leaf does not set the whole branch's insertion delay.
+# leaves, by more than half a stage, gets one BUFx4 stage ahead of it per round, up to four. A stage adds 25 to
+# 57 ps rather than the buffer's own 14 ps, because it also takes the slow input edge of the net above, so the
+# stage is measured on the leaves of each round and used in the next. The few latest leaves are left as they
+# are, so that one far leaf does not set the whole branch's insertion delay.
 set ::delay_buffer BUFx4_ASAP7_75t_L
-set leaf_stage 14.0
-proc balance_leaves {clock stage} {
+
+# Mean latency of the registers on each leaf net: branch, the load pins to delay, a register pin and the mean
+# On a true leaf, whose buffer drives registers alone, the delay goes ahead of the leaf buffer. On a tree net
+# that drives both registers and further buffers, it goes ahead of the registers alone, because a delay ahead
+# of the buffer would move its whole subtree.
+proc leaf_latencies {clock} {
   set block [ord::get_db_block]
-  set leaves {}
+  set values {}
+  set registers {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend leaves [$net getName] [expr {[dict get $corners slow] * 1e12}]
+    set register [sta::sta_to_db_pin $pin]
+    set name [[$register getNet] getName]
+    dict lappend values $name [expr {[dict get $corners slow] * 1e12}]
+    dict lappend registers $name $register
   }
-  set branches {}
-  dict for {name values} $leaves {
+  set leaves {}
+  dict for {name latencies} $values {
     set net [$block findNet $name]
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    # Delay only true leaves, whose buffer drives registers alone. A delay ahead of a tree buffer that also
-    # drives buffers would move its whole subtree.
-    set leaf 1
+    set loads [list [[$driver getInst] findITerm A]]
     foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} { set leaf 0 }
+      if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+        set loads [dict get $registers $name]
+        break
+      }
     }
-    if {!$leaf} continue
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict lappend branches [clock_branch $net] [list [$driver getInst] $mean]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    dict set leaves $name [list [clock_branch $net] $loads [lindex [dict get $registers $name] 0] $mean]
   }
-  set added 0
-  dict for {branch entries} $branches {
-    set sorted [lsort -real [lmap entry $entries { lindex $entry 1 }]]
-    set target [lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]]
-    foreach entry $entries {
-      lassign $entry buffer mean
-      set count [expr {min(4, int(floor(($target - $mean) / $stage + 0.5)))}]
-      if {$count < 1} continue
-      add_delay_chain [list [$buffer findITerm A]] $count $::delay_buffer
-      incr added $count
-    }
+  return $leaves
+}
+
+proc balance_leaves {clock rounds} {
+  set stage 30.0
+  set leaves [leaf_latencies $clock]
+  set targets {}
+  dict for {name leaf} $leaves {
+    dict lappend targets [lindex $leaf 0] [lindex $leaf 3]
+  }
+  dict for {branch means} $targets {
+    set sorted [lsort -real $means]
+    dict set targets $branch [lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]]
     puts [format "clock tree: %s branch %s, %d leaves from %.1f to %.1f ps, toward %.1f ps" $clock $branch \
-      [llength $entries] [lindex $sorted 0] [lindex $sorted end] $target]
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [dict get $targets $branch]]
   }
-  estimate_parasitics -placement
-  puts "clock tree: $added delay buffers ahead of early leaves of $clock"
+  set stages {}
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set delayed {}
+    dict for {name leaf} $leaves {
+      lassign $leaf branch loads register mean
+      set count [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}]
+      if {$count >= 4 || [dict get $targets $branch] - $mean <= $stage / 2} continue
+      add_delay_chain $loads 1 $::delay_buffer
+      # A tree net's registers are on a new net now, so follow them by one register pin.
+      dict set stages [[$register getNet] getName] [incr count]
+      lappend delayed $register $mean
+    }
+    if {![llength $delayed]} break
+    incr total [expr {[llength $delayed] / 2}]
+    estimate_parasitics -placement
+    set leaves [leaf_latencies $clock]
+    set added 0.0
+    foreach {register before} $delayed {
+      set added [expr {$added + [lindex [dict get $leaves [[$register getNet] getName]] 3] - $before}]
+    }
+    set stage [expr {max(10.0, $added / ([llength $delayed] / 2))}]
+    puts [format "clock tree: %s round %d, %d leaves delayed by one stage, %.1f ps a stage" $clock $round \
+      [expr {[llength $delayed] / 2}] $stage]
+  }
+  dict for {name leaf} $leaves {
+    dict lappend spread [lindex $leaf 0] [lindex $leaf 3]
+  }
+  dict for {branch means} $spread {
+    set sorted [lsort -real $means]
+    puts [format "clock tree: %s branch %s, leaves now from %.1f to %.1f ps" $clock $branch [lindex $sorted 0] \
+      [lindex $sorted end]]
+  }
+  puts "clock tree: $total delay buffers ahead of early leaves of $clock"
 }
 foreach clock {clk reg_clk} {
-  balance_leaves $clock $leaf_stage
+  balance_leaves $clock 4
 }
 
 # Delay the early branches of clk
@@ -262,7 +305,7 @@ foreach entry $::sram_clock_pins {
   dict set chains $name count [expr {max(1, int(($sram_target - 60.0) / $stage))}]
   dict set chains $name buffers {}
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   dict for {name chain} $chains {
     set pin [[$block findInst $name] findITerm clk]
     if {[llength [dict get $chain buffers]] == 0} {
@@ -276,7 +319,7 @@ for {set round 0} {$round < 4} {incr round} {
     dict set chains $name latency $latency
     set change [expr {int(floor(($sram_target - $latency) / $stage + 0.5))}]
     set count [dict get $chain count]
-    if {$change == 0 || $count + $change < 1 || $round == 3} continue
+    if {$change == 0 || $count + $change < 1 || $round == 5} continue
     set settled 0
     remove_sram_chain [[$block findInst $name] findITerm clk] [dict get $chain buffers]
     dict set chains $name buffers {}

@@ -49,6 +49,10 @@ if {$mode eq "func"} {
 }
 repair_timing_helper -hold
 
+# Pad the port hold paths that repair leaves short
+set padded [eco_pad_port_hold $::env(HOLD_SLACK_MARGIN) 100 BUFx2_ASAP7_75t_R 8]
+puts "eco: $mode round, $padded delay buffers on hold paths from ports"
+
 # Lock every unchanged cell and legalize the rest around it
 # Only new and resized cells may move, so that the routing of the rest stays valid.
 set locked {}

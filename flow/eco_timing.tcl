@@ -88,3 +88,35 @@ proc eco_neighbours {cells} {
   }
   return [dict values $found]
 }
+
+# Pad the hold paths from input ports that repair leaves short
+# repair_timing -hold leaves the paths from the scan inputs to the chains' first flops short (RSZ-0064), where
+# the flop's leaf is late against the mean clock arrival that the port is timed from. Each such endpoint under
+# the margin, with setup slack to spare, gets one more delay buffer at its pin, and the timing is read again,
+# up to a number of rounds.
+proc eco_pad_port_hold {margin setup_reserve cell rounds} {
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Collect the endpoints by name first, because a slack query or an insertion invalidates the paths found.
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+      if {![[get_property $path_end startpoint] is_top_level_port]} continue
+      lappend found [get_full_name [get_property $path_end endpoint]]
+    }
+    set ends {}
+    foreach end $found {
+      if {[get_property [get_pins $end] slack_max] < $setup_reserve} continue
+      lappend ends $end
+    }
+    set padded 0
+    foreach end $ends {
+      incr added
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $end] -buffer_name eco_hold_pad_$added \
+        -net_name eco_hold_pad_${added}_net
+      incr padded
+    }
+    puts "eco: port hold padding, round $round, $padded endpoints padded"
+    if {!$padded} break
+  }
+  return $added
+}

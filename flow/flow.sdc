@@ -12,6 +12,10 @@ set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
 set scan_head_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$scan_head_outside -max 355 [get_ports scan_in*]
 set_input_delay {*}$scan_head_outside -min 0 [get_ports scan_in*]
+# Replace their functional bound of one clk period by the shift mode's 7 ns. Counted from the register mean,
+# that bound leaves the scan heads about 12 ps of setup, so hold repair leaves them short.
+unset_path_exceptions -from [get_ports scan_in*]
+set_max_delay 7000 -from [get_ports scan_in*]
 # The enable changes only in the shift mode, whose 10 ns period less the 3 ns port budget leaves it 7 ns, so
 # setup repair does not size its tree for the core clock.
 set_max_delay 7000 -from [get_ports scan_en]
