@@ -124,6 +124,15 @@ foreach inst $neighbours {
 puts [format "eco: %d neighbouring cells, %d nets to route again" [llength $neighbours] [dict size $dirty]]
 
 # Remove their wires and route them globally
+# With ECO_ROUTE set to full, every signal wire is removed and the guides are kept, so that detailed routing
+# starts afresh. The router's first pass on a database that keeps its other wires reported 1.9 million
+# markers and 44 GB at 60% on this block, where a fresh route reports 28,627.
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set dirty [$net getName] $net }
+  }
+  puts "eco: every signal wire removed for a full detailed route"
+}
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -57,6 +57,8 @@ ECO_RESULTS = $(ECO_BUILD)/results
 ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_MAKE = $(call orfs_make,$(ECO_BUILD))
 ECO_ROUTE_ATTEMPTS = 3
+# Route the whole ECO database afresh from its guides (see flow/eco.tcl)
+export ECO_ROUTE ?= full
 
 # Route the ECO's database in detail, again after removing the wires of pins that lost their access
 define eco_route

@@ -11,3 +11,6 @@ floorplan_dataflow,detailed placement,-56.6,-1280,,0,,
 cts_tree_trial,clock tree (first pass placement),-24.2,-5325,-23.0,,,
 eco_first_pass,ECO global route (detailed route stopped on memory),,,,,,
 closure_tree_route,global route (detailed route stopped after 2 passes),1.1,,-90.5,0,,
+closure_route,final (signoff FAIL),5.0,0,-59.0,0,0,28427
+cts_leafround,clock tree (trial),-12.3,,7.4,,,
+cts_leafround2,clock tree (trial),8.0,,7.4,,,

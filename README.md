@@ -8,39 +8,38 @@ and the best rigid pose out on a 128-bit AXI4-Stream output. It is one flat ASAP
 1.125 GHz core clock, a 250 MHz register port and nine SRAM macros, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout](runs/route_first_pass.png)
+![Routed layout](runs/closure_route.png)
 
-The design is routed to GDS but not signed off. The RTL and the outline are frozen (`runs/rtl_freeze.rst`),
-and the whole sign-off run on the first routed database ends in SIGNOFF FAIL on four checks (drc, slack,
-clocks, electrical), each miss listed in `signoff/pending` (`runs/route_first_pass.rst`). The layout
-figures below come from that run unless a row names another; the bench figures come from the same sign-off
-run. Closure work since then (data-flow floorplan, new power grid, clock tree, scan order, ECO stage,
-hand-off views) has been run through global route only (`runs/closure_tree_route.rst`).
+The design is routed to GDS but not signed off. The RTL and the outline are frozen (`runs/rtl_freeze.rst`).
+The whole sign-off run on the present flow's final database, before its ECO (run `closure_route`, commit
+8fd31b7 for the flow), ends in SIGNOFF FAIL: setup is met in every mode and corner, DRC and LVS are clean,
+and hold, one slew figure, the clock slew at the egress flops and the record of figures remain
+(`runs/closure_route.rst`). The figures below come from that run unless a row names another.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `route_first_pass` |
+| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `closure_route` |
 | scoring time | at most 530,000 cycles | 468,798 cycles | same |
-| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching` |
-| bit-exact results | every output equals the model | 12 of 12 runs on RTL, 24 of 24 on both netlists | `route_first_pass` |
+| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `closure_route` |
+| bit-exact results | every output equals the model | every bench run on RTL and both netlists | `closure_route` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | same |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 | `make bench`, verification guide |
-| core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | -8.9 ps on 13 endpoints (TT +138.2, FF +197.6) | same |
-| hold, every corner | at least 0 | func -3.6 ps (1 endpoint, FF); shift -123.1 ps (118 endpoints) | same |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 | same, verification guide |
+| core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +5.0 ps (func, SS); met in every mode and corner | same |
+| hold, every corner | at least 0 | func -16.0 ps (75 endpoints, FF), -1.0 ps (1, TT); shift -59.0 ps (scan inputs, SS) | same |
 | register clock | 4 ns, 120 ps setup uncertainty | inside the figures above | same |
-| clock slew at registers, TT | at most 60 ps | 174.7 ps on 43 egress flops | same |
-| scan | 16 balanced chains | 16 chains of 818 flops, flushed in simulation | `make scan-sim` on the final netlist |
+| clock slew at registers, TT | at most 60 ps | 129.4 ps on 42 egress flops | same |
+| scan | 16 balanced chains | 16 chains of 818 to 819 flops, flushed in simulation | `make scan-sim` on the final netlist, `closure_route` |
 | clock gating | one gate a unit | 7 gates, one a unit | RTL |
-| SLVT share | at most 35% of cells | 10.8% of 109,660 cells | `make check-vt` |
-| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.1% | `closure_tree_route`, `make check-floorplan` |
-| M7 reservation | one track in three free of block metal | 0 of 149 signal and 1,238 power M7 shapes on 1,382 reserved tracks | `make check-reservation` |
-| global route with the reservation | zero overflow | 0 | `cts_global_route` |
-| routing and DRC | no violation | router 0; DRC 146 markers in 2 power-grid via rules | `route_first_pass` |
+| SLVT share | at most 35% of cells | 8.5% of 106,656 cells | `make check-vt`, `closure_route` |
+| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `closure_route`, `make check-utilization` |
+| M7 reservation | one track in three free of block metal | 0 of 232 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `closure_route` |
+| global route with the reservation | zero overflow | 0 | `closure_route` |
+| routing and DRC | no violation | router 0; DRC no judged marker | same |
 | LVS, equivalence, crossings | pass | pass | same |
-| static IR drop | at most 3% per rail (block goal 2%) | 2.87% VDD, 1.82% VSS at 60.3 mW; new grid estimated 0.56% / 0.59% | same; `pdn_stacks_and_drop` |
-| clock tree | own bars (plan, clocking section) | skew 84.0 ps, insertion 402.9 ps; three branches and the SRAM pins over their bars | `make check-clocks` |
+| static IR drop | at most 3% per rail (block goal 2%) | 0.54% VDD, 0.57% VSS at 59.0 mW | same |
+| clock tree | own bars (plan, clocking section) | global skew 117.2 ps, five branches and the SRAM pins over their bars; every branch within its bar in trial `cts_leaf_rounds` | `make check-clocks`, `closure_route` |
 | size | about 100,000 cells (corrected plan) | 98,516 cells | `closure_tree_route` |
 
 Figures that rest on the SRAM macros' typical-only timing view, and the power and IR drop that include their
@@ -49,28 +48,33 @@ stated powers, are estimates.
 ## Status
 
 Closed: the specification, review table, reference model, the RTL at full size with L = 2 (frozen), the
-testbench, constraints for both modes, and the flow to GDS with the designed clock tree (SRAMs on leaf
-buffers of their own, gated branches balanced by buffer chains), the M7 reservation, scan and power grid.
-Sign-off passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions and goals.
+testbench, constraints for both modes, and the flow to GDS with the data-flow floorplan, the designed clock
+tree (SRAMs on chains of their own, gated branches and leaves balanced by buffer chains), the M7
+reservation, scan and power grid. Sign-off passes lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, sdc,
+constrained, exceptions and goals, and DRC has no judged marker.
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending` with its figure, or listed here):
 
-- A routed database of the present flow. The closure run reached global route with zero overflow, setup
-  +1.1 ps on the estimate and 1,047 hold buffers (8,990 in the first pass), but leaves the scan inputs' first
-  flops 90 ps short of hold and the tree over its own bars, because the first leaf balancing delayed tree
-  buffers above the leaves (`runs/closure_tree_route.rst`). The hook is fixed and not yet rerun.
-- DRC: the grid's stacks were rebuilt (no M6.W.2 or V7.M7.EN.1 on a grid-only layout,
-  `runs/pdn_stacks_and_drop.rst`); the rows stay until sign-off reads a routed database of the new grid.
-- Static IR drop: estimated 0.56% VDD and 0.59% VSS on the new grid against the 2% goal, not yet from
-  sign-off's ir check.
-- Timing, clock tree and electrical rows of the first pass, until the next routed sign-off.
-- Detailed routing still starts from about 29,000 markers (32,796 before), mostly M2 line-end keep-outs.
+- Hold. The functional misses end on the source descriptor SRAM's write data, and the shift misses on the
+  scan inputs' first flops, which the flow SDC had left only 12.6 ps of setup for hold repair (fixed in the
+  flow SDC, commit 08be5c4). The ECO's repair closes both on the extracted estimate (setup +11.6 ps, hold
+  +10.0 ps at FF), but its detailed route kept the other wires and reported 1.9 million markers at 44 GB,
+  and was stopped; it now routes the repaired database afresh (`make eco`, `ECO_ROUTE = full`).
+- Clock slew at TT on the egress flops: tree nets of the egress branch carry registers over 102 um.
+- Electrical: 13 pins at up to 324.3 ps against 320 ps at FF, before the ECO.
+- Record: hold slack, power, wire length and the exception count moved from `runs/signoff.csv`.
+- The own clock check on the routed tree. The hook of commit 08be5c4 passes every branch bar at the slow
+  corner (trial `cts_leaf_rounds`) but not the insertion bar (455.8 against 440 ps), nor the fast corner's
+  branch bar of 16.9 ps; no routed database has that tree yet.
+- Detailed routing takes 1 h 56 min and 39.8 GB on 8 threads; its first pass starts from 28,627 markers,
+  mostly M2 line-end keep-outs, and converges to 0 in 7 passes.
 - Four mutants survive (26 of 30 caught, at the bar); none changes a port (`doc/verification.rst`).
 - The hypothesis unit's own gate is open in 98.9% of scoring cycles, so it saves little power.
 - Size: 98,516 cells against the corrected plan of 100,000. The grid gather, feature unit and scoring path
   are each two to four times their first estimate (`make unit-sizes`, plan, budgets section).
-- `make check` took 28 minutes on a clean clone of 39c1f23, over the 20 minutes that CI aims at.
+- `make -j2 check` took 34 minutes on a clean clone of 1bdd3a4 with an empty home folder while the flow
+  ran beside it (38 minutes for `make check` on 8fd31b7), over the 20 minutes that CI aims at.
 
 ## Use
 
@@ -87,7 +91,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make bench` | lock, design, bench, coverage and mutants in `build/signoff/bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages under `build/flow/results` |
 | `make eco` | the post-route timing ECO of the routed database, to GDS under `build/flow/eco/results` (`eco-only` starts from an existing routed database) |
-| `make signoff` | the flow and its ECO to GDS from a clean checkout, the whole sign-off run on the ECO's database and every own check (about 4 hours on 8 threads) |
+| `make signoff` | the flow and its ECO to GDS from a clean checkout, the whole sign-off run on the ECO's database and every own check (about 6 hours on 8 threads, two full detailed routes among them) |
 | `make handoff` | GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff` |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-sim`, `xreset-sim` | the scan flush through every chain, and the four-state reset simulation |
