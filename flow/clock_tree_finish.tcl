@@ -120,6 +120,65 @@ proc clock_mean {clock} {
   return [expr {[dict get $means slow] * 1e12}]
 }
 
+# Split wide leaf nets
+# The tree builder left some egress nets carrying registers over 102 um, or driven from 100 um away (129 ps
+# of clock slew at TT against 60 ps). The registers of each clock net are cut into runs of at most 40 um in
+# x, and where there are several runs, or a run's centre lies more than 40 um from the driver, each run gets
+# a BUFx8 of its own at its centre, driven from the net.
+proc split_wide_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers {}
+    foreach sink [$net getITerms] {
+      set master [[$sink getInst] getMaster]
+      if {![$sink isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+      lassign [$sink getAvgXY] found x y
+      lappend registers [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sink]
+    }
+    if {![llength $registers]} continue
+    set registers [lsort -real -index 0 $registers]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_x [expr {$driver_x / double($dbu)}]
+    set driver_y [expr {$driver_y / double($dbu)}]
+    set runs {}
+    set run {}
+    foreach entry $registers {
+      if {[llength $run] && [lindex $entry 0] - [lindex $run 0 0] > 40.0} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $entry
+    }
+    lappend runs $run
+    set centres [lmap run $runs {
+      list [expr {[tcl::mathop::+ {*}[lmap entry $run { lindex $entry 0 }]] / [llength $run]}] \
+        [expr {[tcl::mathop::+ {*}[lmap entry $run { lindex $entry 1 }]] / [llength $run]}]
+    }]
+    lassign [lindex $centres 0] x y
+    set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {[llength $runs] < 2 && $reach <= 40.0} continue
+    foreach run $runs centre $centres {
+      lassign $centre x y
+      set name clkbuf_split_[incr split]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      foreach entry $run { [lindex $entry 2] disconnect }
+      add_clock_buffer $name $net $output $x $y BUFx8_ASAP7_75t_L
+      foreach entry $run { [lindex $entry 2] connect $output }
+    }
+    puts [format "clock tree: %s, %d registers in %d runs, first run %.1f um from the driver" [$net getName] \
+      [llength $registers] [llength $runs] $reach]
+  }
+  estimate_parasitics -placement
+  puts "clock tree: $split buffers on wide clock nets"
+}
+split_wide_nets
+
 # Delay the early leaves of each branch
 # The tree builder leaves the registers of one branch up to 95 ps apart where they spread over much of the
 # core (ingress, egress, feature unit), and neighbouring scan flops on two such leaves then need hold buffers

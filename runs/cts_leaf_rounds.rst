@@ -44,3 +44,30 @@ feature branch, which the branch balancing lifted to the latest branch). At the 
 leaves are balanced at the slow corner only. The second trial's hook is that of commit 08be5c4; the first
 trial's was an intermediate version of it. Its global route was started and stopped to free memory for the
 closure run's ECO, so no routed database has this tree yet.
+
+Wide leaf nets
+--------------
+
+The sign-off of run ``closure_route`` reads 129.4 ps of clock slew at TT on 42 egress flops. The egress
+tree's leaf buffers stand 64 to 135 um from the registers that they drive (``clknet_4_7__leaf_egress_clk``:
+7 flops at x 259 to 263 um, driver at x 160.8 um), so the slew comes from the wire ahead of the registers.
+The hook now cuts the registers of each clock net into runs of at most 40 um in x, and gives each run a BUFx8
+at its centre where there are several runs or where the run lies more than 40 um from the driver, ahead of
+the leaf balancing. Trial ``cts_split2`` (same placement, 6 threads) put 14 such buffers on 11 nets:
+
+===============================================  ====================  ====================
+figure                                           ``cts_leafround2``    ``cts_split2``
+===============================================  ====================  ====================
+worst register clock pin slew, slow (probe)      168.0 ps (65 > 60)    59.8 ps (0 > 60)
+insertion, mean / max                            419.6 / 455.8 ps      428.1 / 466.5 ps
+global skew (bar 89.0)                           61.4 ps               61.1 ps
+widest branch (bar 44.4)                         44.0 ps (egress)      42.3 ps (egress)
+worst setup / hold, estimate                     +8.0 / +7.4 ps        -11.2 / +6.8 ps
+===============================================  ====================  ====================
+
+The slew figure is from a probe script (not part of the flow) that reads every flop's clock pin slew at the
+slow corner on ``4_cts.odb`` with placement parasitics. In the first column it was read on the closure run's
+own ``4_cts.odb`` (168.0 ps, 65 pins over 60 ps, same worst pin), and was not read on
+``cts_leafround2``. The insertion bar still
+fails, and setup after the tree is 11.2 ps short on the estimate, which the global route's repair and the
+ECO have to recover. No routed database has this tree yet.
