@@ -217,14 +217,15 @@ against the frozen outline, the tree and the grid. These findings changed the fl
      - medium
      - Macros clocked 20 ps early, every violating endpoint repaired with a 10 ps margin, and the floorplan
        redrawn from the data flow.
-     - sign-off slack in run ``closure_route``: +5.0 ps at SS, setup met in every mode and corner
+     - sign-off slack in run ``closure_route``: +5.0 ps at SS on the flow's database, +10.0 ps after the
+       ECO, met in every mode and corner
    * - No repair after routing
      - The remaining misses of the routed database could only be fixed by rerunning the flow.
      - medium
      - A scripted ECO stage (``make eco``) repairs against extracted parasitics and routes incrementally.
-     - run ``closure_route``: repair closed setup and hold on the extracted estimate, but the detailed
-       route of a database that kept its other wires reported 1.9 million markers and was stopped. The
-       ECO now routes the repaired database afresh.
+     - run ``closure_route``: the detailed route of a database that kept its other wires reported 1.9
+       million markers and was stopped, so the ECO routes the repaired database afresh. Sign-off on its
+       database: setup +10.0 ps, hold +5.8 ps, electrical passes.
    * - Detailed routing takes 2 h 10 min and 36 GB
      - The first pass of the router left 32,796 markers, 11,079 of them M2 end-of-line keep-outs and 7,024
        M2 rechecks in packed rows.

@@ -78,12 +78,20 @@ detailed route of the 1,510 changed nets failed. Its first pass reported 1,216,8
 stopped before the machine ran out of memory. The cause is not found: guides exist for every net of the
 ECO database (108,114 nets guided, 106,604 with wires, none wired without a guide), and the shape and guide
 counts that the router reads match those of the full route. A second attempt removed every signal wire and
-kept the guides (``ECO_ROUTE = full``, now the default of ``make eco``); its first pass reported 10,447
-markers at 60%, as the full route does. Its outcome, and the ECO's second round (shift mode), fill, report
-and GDS, are not in this record.
+kept the guides (``ECO_ROUTE = full``, now the default of ``make eco``). It routed the repaired database to 0
+violations in 5 passes (28,904, 3,221, 1,976, 42, 0) in 1 h 30 min at a peak of 39.1 GB, for 681,183 um of
+wire. It was run by hand as the functional round, ``make eco-route``, ``make eco-finish eco-report``; the
+shift round that ``make eco-only`` runs next was left out for time. The ECO's own report after the route:
 
-Sign-off
---------
+======================  ===========================  ===========================
+mode                    slow                         fast
+======================  ===========================  ===========================
+func, setup / hold      +10.0 / +23.9 ps             +228.5 / +5.8 ps
+shift, setup / hold     +4,697.4 / +24.9 ps          +4,770.4 / +7.8 ps
+======================  ===========================  ===========================
+
+Sign-off of the flow's database
+-------------------------------
 
 ``signoff run signoff/lewis_pcr.toml`` on the flow's final database (``build/flow/results``, no ECO),
 started 19:03 and finished after 2,046 s: SIGNOFF FAIL, with 24 checks passed, drc, slack, electrical and
@@ -119,3 +127,37 @@ xreset-sim``): reservation, overflow, SLVT share (8.5%), utilization (46.2%), ma
 flush of all 16 chains and the four-state reset simulation pass, and every self-test rejects its damaged
 input. The clock check fails on the final database at the slow corner (global skew 117.2 ps, five branches
 59.4 to 87.7 ps against 44.4 ps, SRAM pins up to 19.3 ps late against 11.2 ps).
+
+Sign-off of the ECO's database
+------------------------------
+
+``signoff run signoff/lewis_pcr.toml -D results=build/flow/eco/results --record`` on the ECO's final
+database, started 21:27 and finished after 2,980 s: SIGNOFF OPEN, with 27 checks passed and clocks open on
+its pending row. The record was renewed in ``runs/signoff.csv`` by this run.
+
+=====================  =====================================  =====================================
+item                   flow's database                        ECO's database
+=====================  =====================================  =====================================
+setup, func SS         +5.0 ps                                +10.0 ps (TT +173.1, FF +228.4)
+hold, func             -16.0 ps (FF), -1.0 ps (TT)            +5.8 ps (FF), +14.5 (TT), +24.1 (SS)
+hold, shift            -59.0 ps (SS)                          +5.8 ps (FF), +14.5 (TT), +24.1 (SS)
+electrical             13 pins at up to 324.3 ps (FF)         passes
+clock slew, TT         129.4 ps on 42 egress flops            131.0 ps on 42 egress flops (open)
+port skew              44.4 ps                                44.7 ps
+drc, lvs               pass apart from stale rows             pass
+ir                     0.54% VDD, 0.57% VSS                   0.54% VDD, 0.57% VSS at 59.0 mW
+wire                   680,087 um                             681,184 um
+=====================  =====================================  =====================================
+
+The one open item is the clock slew at the egress flops, whose leaf buffers stand 64 to 135 um from their
+registers. The ECO does not touch the clock tree, so it remains; the hook of commit d7ca96c buffers such
+nets and brings every flop's clock pin under 60 ps at the slow corner in trial ``cts_split2`` (run
+``cts_leaf_rounds``), which needs a new tree, route and ECO.
+
+Own checks on the ECO's database (``make -k own-checks scan-sim xreset-sim`` with ``CHECK_ODB``,
+``CHECK_SPEF`` and ``SCAN_NETLIST`` pointing at it; the final clock checks again with absolute paths, since
+the first call gave relative ones that the check could not open): reservation (0 of 226 signal M7 shapes on
+a reserved track), overflow, SLVT share (8.5% of 107,425 cells), utilization (46.2%), matching cycles, the
+scan flush of all 16 chains and the four-state reset simulation pass. The clock check fails at the slow
+corner (global skew 116.3 ps, five branches 58.5 to 87.5 ps, SRAM pins up to 19.6 ps late) and on eight
+items at the fast corner. The self-tests were not run again on this database.

@@ -14,3 +14,5 @@ closure_tree_route,global route (detailed route stopped after 2 passes),1.1,,-90
 closure_route,final (signoff FAIL),5.0,0,-59.0,0,0,28427
 cts_leafround,clock tree (trial),-12.3,,7.4,,,
 cts_leafround2,clock tree (trial),8.0,,7.4,,,
+closure_route_eco,ECO final (signoff OPEN on clock slew),10.0,0,5.8,0,0,
+cts_split2,clock tree (trial),-11.2,,6.8,,,

@@ -11,10 +11,10 @@ project's own Tcl hooks.
 ![Routed layout](runs/closure_route.png)
 
 The design is routed to GDS but not signed off. The RTL and the outline are frozen (`runs/rtl_freeze.rst`).
-The whole sign-off run on the present flow's final database, before its ECO (run `closure_route`, commit
-8fd31b7 for the flow), ends in SIGNOFF FAIL: setup is met in every mode and corner, DRC and LVS are clean,
-and hold, one slew figure, the clock slew at the egress flops and the record of figures remain
-(`runs/closure_route.rst`). The figures below come from that run unless a row names another.
+The whole sign-off run on the ECO's final database of run `closure_route` (flow of commit 8fd31b7, ECO of
+commit f34ff1c) ends in SIGNOFF OPEN: 27 checks pass, setup and hold are met in both modes at every corner,
+and the one open item is the clock slew at the egress flops (`runs/closure_route.rst`). The figures below
+come from that run unless a row names another.
 
 ## Targets and results
 
@@ -26,20 +26,21 @@ and hold, one slew figure, the clock slew at the egress flops and the record of 
 | bit-exact results | every output equals the model | every bench run on RTL and both netlists | `closure_route` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | same |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 | same, verification guide |
-| core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +5.0 ps (func, SS); met in every mode and corner | same |
-| hold, every corner | at least 0 | func -16.0 ps (75 endpoints, FF), -1.0 ps (1, TT); shift -59.0 ps (scan inputs, SS) | same |
+| core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +10.0 ps (func, SS; TT +173.1, FF +228.4) | same |
+| hold, every corner | at least 0 | +5.8 ps (FF), +14.5 ps (TT), +24.1 ps (SS), both modes | same |
 | register clock | 4 ns, 120 ps setup uncertainty | inside the figures above | same |
-| clock slew at registers, TT | at most 60 ps | 129.4 ps on 42 egress flops | same |
+| clock slew at registers, TT | at most 60 ps | 131.0 ps on 42 egress flops (open); under 60 ps at SS on every flop in trial `cts_leaf_rounds` | same |
 | scan | 16 balanced chains | 16 chains of 818 to 819 flops, flushed in simulation | `make scan-sim` on the final netlist, `closure_route` |
 | clock gating | one gate a unit | 7 gates, one a unit | RTL |
-| SLVT share | at most 35% of cells | 8.5% of 106,656 cells | `make check-vt`, `closure_route` |
+| SLVT share | at most 35% of cells | 8.5% of 107,425 cells | `make check-vt`, `closure_route` |
 | outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `closure_route`, `make check-utilization` |
-| M7 reservation | one track in three free of block metal | 0 of 232 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `closure_route` |
+| M7 reservation | one track in three free of block metal | 0 of 226 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `closure_route` |
 | global route with the reservation | zero overflow | 0 | `closure_route` |
-| routing and DRC | no violation | router 0; DRC no judged marker | same |
+| routing and DRC | no violation | router 0; DRC passes | same |
 | LVS, equivalence, crossings | pass | pass | same |
 | static IR drop | at most 3% per rail (block goal 2%) | 0.54% VDD, 0.57% VSS at 59.0 mW | same |
-| clock tree | own bars (plan, clocking section) | global skew 117.2 ps, five branches and the SRAM pins over their bars; every branch within its bar in trial `cts_leaf_rounds` | `make check-clocks`, `closure_route` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | pass | same |
+| clock tree | own bars (plan, clocking section) | global skew 116.3 ps, five branches and the SRAM pins over their bars; every branch within its bar at SS in trial `cts_leaf_rounds` | `make check-clocks`, `closure_route` |
 | size | about 100,000 cells (corrected plan) | 98,516 cells | `closure_tree_route` |
 
 Figures that rest on the SRAM macros' typical-only timing view, and the power and IR drop that include their
@@ -50,31 +51,29 @@ stated powers, are estimates.
 Closed: the specification, review table, reference model, the RTL at full size with L = 2 (frozen), the
 testbench, constraints for both modes, and the flow to GDS with the data-flow floorplan, the designed clock
 tree (SRAMs on chains of their own, gated branches and leaves balanced by buffer chains), the M7
-reservation, scan and power grid. Sign-off passes lock, design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, sdc,
-constrained, exceptions and goals, and DRC has no judged marker.
+reservation, scan, power grid and the post-route ECO. Sign-off passes lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc,
+lvs, corners, parasitics, slack, electrical, sdc, constrained, exceptions and goals on the ECO's database.
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- Hold. The functional misses end on the source descriptor SRAM's write data, and the shift misses on the
-  scan inputs' first flops, which the flow SDC had left only 12.6 ps of setup for hold repair (fixed in the
-  flow SDC, commit 08be5c4). The ECO's repair closes both on the extracted estimate (setup +11.6 ps, hold
-  +10.0 ps at FF), but its detailed route kept the other wires and reported 1.9 million markers at 44 GB,
-  and was stopped; it now routes the repaired database afresh (`make eco`, `ECO_ROUTE = full`).
-- Clock slew at TT on the egress flops: tree nets of the egress branch carry registers over 102 um.
-- Electrical: 13 pins at up to 324.3 ps against 320 ps at FF, before the ECO.
-- Record: hold slack, power, wire length and the exception count moved from `runs/signoff.csv`.
-- The own clock check on the routed tree. The hook of commit 08be5c4 passes every branch bar at the slow
-  corner (trial `cts_leaf_rounds`) but not the insertion bar (455.8 against 440 ps), nor the fast corner's
-  branch bar of 16.9 ps; no routed database has that tree yet.
-- Detailed routing takes 1 h 56 min and 39.8 GB on 8 threads; its first pass starts from 28,627 markers,
-  mostly M2 line-end keep-outs, and converges to 0 in 7 passes.
+- Clock slew at TT on the egress flops, 131.0 ps against 60 ps: the egress branch's leaf buffers stand 64 to
+  135 um from their registers. The hook of commit d7ca96c buffers such nets (trial `cts_leaf_rounds`: every
+  flop under 60 ps at SS), but no routed database has that tree yet.
+- The own clock check on the routed tree: the closure run's final tree misses the global skew bar, five
+  branch bars and the SRAM pin bar. The present hook passes every branch bar at the slow corner in trial,
+  but not the insertion bar (466.5 against 440 ps) nor the fast corner's branch bar of 16.9 ps.
+- The ECO's shift round, which `make eco-only` runs after the functional one, was not run on this database;
+  the shift mode passes sign-off without it.
+- Detailed routing takes about 1.5 to 2 hours and 39 to 40 GB on 8 threads, and `make eco` routes the whole
+  database a second time, because a route that kept the unchanged wires reported 1.9 million markers.
 - Four mutants survive (26 of 30 caught, at the bar); none changes a port (`doc/verification.rst`).
 - The hypothesis unit's own gate is open in 98.9% of scoring cycles, so it saves little power.
 - Size: 98,516 cells against the corrected plan of 100,000. The grid gather, feature unit and scoring path
   are each two to four times their first estimate (`make unit-sizes`, plan, budgets section).
 - `make -j2 check` took 34 minutes on a clean clone of 1bdd3a4 with an empty home folder while the flow
   ran beside it (38 minutes for `make check` on 8fd31b7), over the 20 minutes that CI aims at.
+- Hand-off views have not been written from this database, and release 1.0 is not made.
 
 ## Use
 
