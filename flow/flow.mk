@@ -75,6 +75,14 @@ endef
 eco: route
 	$(MAKE) eco-only
 
+# Hold margin of the shift round, in ps
+# The shift round reads the parasitics extracted from the functional round's final route, and the ECO's own
+# report on that route equalled sign-off's hold to the tenth of a ps (run closure_route), so its margin need not
+# cover an estimate. It keeps the 4 to 6 ps by which flat timing at a top reads hold worse than the block
+# alone. The flow's margin of 10 ps would send a round whose reroute moved hold by a few ps into another full
+# route (1.5 h) for no miss at sign-off.
+ECO_SHIFT_HOLD_MARGIN = 6
+
 # Repair the functional mode, then hold in the shift mode on the routed result
 # Each mode is repaired in a session of its own, because a second mode in one session (read_sdc -mode with
 # define_scene) aborted in repair_timing and in the slack queries. A round writes a database for routing only
@@ -87,7 +95,8 @@ eco-only:
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_func ECO_MODE=func
 	if [ -f $(ECO_RESULTS)/5_1_grt.odb ]; then $(MAKE) eco-route; \
 	else cp $(ECO_RESULTS)/5_2_route_before_eco.odb $(ECO_RESULTS)/5_2_route.odb; fi
-	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_MODE=shift
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_MODE=shift \
+		HOLD_SLACK_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)
 	if [ $(ECO_RESULTS)/5_1_grt.odb -nt $(ECO_RESULTS)/5_2_route.odb ]; then $(MAKE) eco-route; fi
 	$(MAKE) eco-finish eco-report
 
