@@ -38,6 +38,13 @@ foreach net [$block getNets] {
 # Repair slew, capacitance, setup and hold
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
+
+# Bring late clock leaves in before the repair, which then pads the paths that they launch
+# The 30 ps leaves room under the 44.4 ps port skew bar.
+if {$mode eq "func"} {
+  set bypassed [eco_bypass_late_stages clk 30.0 60.0]
+  puts "eco: $mode round, $bypassed clock stages bypassed"
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

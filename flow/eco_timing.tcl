@@ -120,3 +120,79 @@ proc eco_pad_port_hold {margin setup_reserve cell rounds} {
   }
   return $added
 }
+
+# Register latencies of a clock by instance, in ps
+proc eco_register_latencies {clock} {
+  set latencies [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set latencies [$inst getName] [get_property $pin arrival_max_rise]
+  }
+  return $latencies
+}
+
+# Bypass repeater stages ahead of late clock leaves
+# The tree builder can put a leaf buffer far from its registers with one more buffer between them on a long
+# wire. An egress run 135 um from its leaf put seven output registers 56 ps after the mean at SS, over the
+# 44.4 ps port skew bar. Such a stage drives nothing but the far buffer, so the far buffer is driven from the
+# stage's own input net and the stage is removed, which takes one buffer and most of the long wire out. The
+# registers then clock earlier, and the hold repair that follows pads the paths that they launch.
+proc eco_bypass_late_stages {clock late_ps far_um} {
+  set block [ord::get_db_block]
+  set latencies [eco_register_latencies $clock]
+  set values [dict values $latencies]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "eco: %s mean register latency %.1f ps over %d registers" $clock $mean [llength $values]]
+
+  # Find the stages
+  set bypasses {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set net [$output getNet]
+    set feed [$input getNet]
+    if {$net eq "NULL" || $feed eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set far [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$far getMaster] getName]]} continue
+    lassign [$inst getLocation] x1 y1
+    lassign [$far getLocation] x2 y2
+    set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / 1000.0}]
+    if {$distance < $far_um} continue
+    set latest ""
+    foreach iterm [[[$far findITerm Y] getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $latencies $name]} continue
+      set arrival [dict get $latencies $name]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    if {$latest eq "" || $latest - $mean < $late_ps} continue
+    puts [format "eco: %s drives only %s at %.1f um, whose registers reach %.1f ps, %.1f ps after the mean" \
+      [$inst getName] [$far getName] $distance $latest [expr {$latest - $mean}]]
+    lappend bypasses [list $inst $far $feed $net]
+  }
+
+  # Drive each far buffer from the stage's input and remove the stage
+  foreach bypass $bypasses {
+    lassign $bypass inst far feed net
+    set far_input [$far findITerm A]
+    $far_input disconnect
+    $far_input connect $feed
+    foreach iterm [$inst getITerms] { $iterm disconnect }
+    puts "eco: removed [$inst getName], [$far getName] now hangs on [$feed getName]"
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      odb::dbNet_destroy $net
+    }
+  }
+  return [llength $bypasses]
+}

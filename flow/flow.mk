@@ -83,7 +83,7 @@ eco: route
 # route (1.5 h) for no miss at sign-off.
 ECO_SHIFT_HOLD_MARGIN = 6
 
-# Repair the functional mode, then hold in the shift mode on the routed result
+# Repair the functional mode with the clock tree's late leaves, then hold in the shift mode on the routed result
 # Each mode is repaired in a session of its own, because a second mode in one session (read_sdc -mode with
 # define_scene) aborted in repair_timing and in the slack queries. A round writes a database for routing only
 # when it changed something.
