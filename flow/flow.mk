@@ -23,7 +23,7 @@ FLOW_MAKE = $(call orfs_make,$(FLOW_BUILD))
 
 FLOW_CHECK = openroad -exit -no_init -no_splash $(FLOW_ROOT)/flow/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts global-route route final eco eco-only eco-route eco-finish eco-report place-timing place-picture check-floorplan check-floorplan-selftest flow-clean
+.PHONY: synth floorplan place cts global-route route final eco eco-only eco-route eco-vt eco-finish eco-report place-timing place-picture check-floorplan check-floorplan-selftest flow-clean
 
 synth:
 	$(FLOW_MAKE) synth
@@ -98,7 +98,12 @@ eco-only:
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_MODE=shift \
 		HOLD_SLACK_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)
 	if [ $(ECO_RESULTS)/5_1_grt.odb -nt $(ECO_RESULTS)/5_2_route.odb ]; then $(MAKE) eco-route; fi
+	$(MAKE) eco-vt
 	$(MAKE) eco-finish eco-report
+
+# Swap the logic of paths that the last route left under the setup margin to SLVT, which needs no new route
+eco-vt:
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
 
 eco-route:
 	$(eco_route)
