@@ -175,7 +175,8 @@ against the frozen outline, the tree and the grid. These findings changed the fl
      - high
      - Stacks of at most 8 cuts (M6 landing 0.600 um), in the core and the macro grids.
      - grid-only DRC (run ``pdn_stacks_and_drop``); sign-off drc on the routed database of run
-       ``closure_route``: no judged marker
+       ``closure_route``: no judged marker. In run ``signoff_route`` drc failed on signal-wire markers from
+       dropped router patches, none on the grid
    * - The block's static drop leaves the chip nothing
      - 2.87% of the 3% budget at 60.3 mW, mostly along the M1 and M2 rails between M5 straps 10.75 um apart
        and at the top edge, which had no VDD strap on M8.
@@ -183,7 +184,7 @@ against the frozen outline, the tree and the grid. These findings changed the fl
      - M5 straps at 5.376 um and M8 straps at 10.64 um reaching both edges, macro straps four times as dense;
        the block's share is held to 2% per rail as a sign-off goal.
      - estimate 0.56% VDD and 0.59% VSS (run ``pdn_stacks_and_drop``); sign-off ir on the routed database
-       of run ``closure_route``: 0.54% VDD, 0.57% VSS at 59.0 mW
+       of runs ``closure_route`` and ``signoff_route``: 0.54% VDD, 0.57% VSS at 59.0 mW
    * - Shift mode misses hold between the two clocks
      - The ``reg_clk`` tree (189 ps) ended 160 ps before ``clk`` (351 ps), which the shift mode times in
        phase: -123 ps hold on 115 endpoints. Removal missed by 54 ps at the register reset synchronizer.
@@ -191,26 +192,29 @@ against the frozen outline, the tree and the grid. These findings changed the fl
      - ``reg_clk`` is delayed to the mean of ``clk`` in the tree hook, the flow times hold between the two
        clocks as the shift mode does, and the shift mode holds both resets released, as the tester does.
      - own clock check ``reg_clk to clk offset`` (-1.5 ps) and sign-off slack in the shift mode (removal
-       met) in run ``closure_route``. Shift hold still missed 59.0 ps on the scan inputs' first flops,
-       because the flow SDC bounded the scan inputs by one ``clk`` period, which left hold repair no setup
-       to spend; the bound is now the shift mode's 7 ns, not yet on a routed database.
+       met) in run ``closure_route``. With the scan inputs bounded by the shift mode's 7 ns in the flow SDC,
+       the ECO's shift round in run ``signoff_route`` found nothing to repair (+9.5 ps at FF on its own
+       extraction), sign-off hold in the shift mode is +4.3 ps (FF), and the own check's offset is -3.9 ps
+       at SS.
    * - The clock tree misses its bars
      - The egress branch had 43 registers on each leaf net (175 ps slew at TT); three branches were 51 to
        68 ps wide; SRAM pins were up to 67 ps after the register mean.
      - high
      - Leaf clusters of at most 16 within 30 um, leaves balanced inside each branch, each SRAM on a chain of
        its own set 20 ps ahead of the register mean, and bars derived from the setup and hold budgets.
-     - own clock check (``make check-clocks``), sign-off clocks. Run ``closure_route`` still had five
-       branches over their bar and 129.4 ps of clock slew at TT on 42 egress flops, whose tree nets span
-       102 um; leaves balanced in measured rounds pass every slow-corner branch bar in trial
-       ``cts_leaf_rounds``, not yet routed.
+     - own clock check (``make check-clocks``), sign-off clocks. Run ``signoff_route`` passes sign-off
+       clocks (slew 47.9 ps at TT, port skew 40.5 ps) once the ECO bypasses a far stage ahead of seven egress
+       registers, and the own check's insertion and global skew at SS. Five branches (47.2 to 51.4 ps) and
+       the SRAM pins (22.9 ps late) still miss at SS on the routed tree, and six branches at FF; the tree
+       passed every slow-corner branch bar on its own estimate.
    * - Scan ports unbuffered and long scan links too slow
      - 28 scan ports met logic directly, because the chains were stitched after the ports were buffered, and
        10 links exceeded 320 ps. 4,123 of 8,990 hold buffers sat on shift paths.
      - medium
      - Scan ports get buffers after stitching, chains are ordered by clock branch inside each band, and
        slew and capacitance are repaired to 80% of their limits.
-     - sign-off electrical in run ``closure_route``: no scan port without a buffer, no slew miss at SS
+     - sign-off electrical in runs ``closure_route`` and ``signoff_route``: no scan port without a buffer,
+       no slew miss at any corner
    * - Setup missed on the gather's address paths
      - -8.9 ps on 13 endpoints to the point banks' address pins, through six hold buffers that the late macro
        clock had called for.
@@ -218,14 +222,17 @@ against the frozen outline, the tree and the grid. These findings changed the fl
      - Macros clocked 20 ps early, every violating endpoint repaired with a 10 ps margin, and the floorplan
        redrawn from the data flow.
      - sign-off slack in run ``closure_route``: +5.0 ps at SS on the flow's database, +10.0 ps after the
-       ECO, met in every mode and corner
+       ECO; run ``signoff_route``: +14.2 ps after the ECO and its SLVT swap, met in every mode and corner
    * - No repair after routing
      - The remaining misses of the routed database could only be fixed by rerunning the flow.
      - medium
      - A scripted ECO stage (``make eco``) repairs against extracted parasitics and routes incrementally.
      - run ``closure_route``: the detailed route of a database that kept its other wires reported 1.9
        million markers and was stopped, so the ECO routes the repaired database afresh. Sign-off on its
-       database: setup +10.0 ps, hold +5.8 ps, electrical passes.
+       database: setup +10.0 ps, hold +5.8 ps, electrical passes. Run ``signoff_route``: setup +14.2 ps,
+       hold +4.3 ps; routing, drc and lvs failed because the ECO's swap step wrote its database after
+       extracting it, which drops the router's patches (fixed, not yet signed off), the likely cause of the
+       exploding incremental routes too.
    * - Detailed routing takes 2 h 10 min and 36 GB
      - The first pass of the router left 32,796 markers, 11,079 of them M2 end-of-line keep-outs and 7,024
        M2 rechecks in packed rows.
@@ -233,7 +240,8 @@ against the frozen outline, the tree and the grid. These findings changed the fl
      - Placement density 0.50 instead of 0.60 and one free site beside every cell, and a violation report
        after every pass.
      - run ``closure_route``: 28,627 markers after the first pass, 0 after the seventh, in 1 h 56 min at
-       39.8 GB. The M2 line-end keep-outs remain the main class, and the run time is unchanged.
+       39.8 GB. The M2 line-end keep-outs remain the main class. Run ``signoff_route``: 29,590 markers
+       after the first pass, 0 after the fifth, in 51 min at 39.8 GB.
    * - The macros stand where a 234 um core had them
      - On the 263 um core the north row ended at x 147 um, the directory sat 100 um from the gather, and the
        north-east held nothing.

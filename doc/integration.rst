@@ -8,10 +8,10 @@ east edge. Its signals use M1 to M7, its power grid M8 and M9, and one M7 track
 in three is left free over the whole block for the chip's buses.
 
 The block is not signed off. Every figure below names the run or the database
-that gave it. Figures of the run ``route_first_pass`` come from the routed
-database of the first floorplan, and the floorplan has since changed to the
-one of the run ``floorplan_dataflow``. Where a figure has not yet been measured
-on the present floorplan, this guide says so.
+that gave it, and most come from the ECO's final database of the run
+``signoff_route``. That database meets timing, clock and IR drop at sign-off,
+and fails routing, drc and lvs on router patches that its last ECO step
+dropped, so it is not the database to integrate.
 
 Outline and orientation
 -----------------------
@@ -56,24 +56,24 @@ east       M4, M6  85.080 to 220.320 um  150: ``m_axis_*``, ``scan_out``
 =========  ======  ====================  ===============================
 
 West pins stay below the north row of macros and east pins above the south
-row. In the placed database of the run ``floorplan_dataflow``
-(``3_place.odb``, read with ``read_db`` and the block's terminals) the pins
-came out as follows. Each M4 pin is 0.084 x 0.024 um and each M6 pin
-0.069 x 0.032 um, at the die edge.
+row. In the placed database of the run ``signoff_route`` (``3_place.odb``,
+read with ``read_db`` and the block's terminals) the pins came out as follows.
+Each M4 pin is 0.084 x 0.024 um and each M6 pin 0.069 x 0.032 um, at the die
+edge.
 
 ===================  =====  ======  ==============  ===================
 interface            pins   edge    layers          y, placed
 ===================  =====  ======  ==============  ===================
-``s_axis_*``         134    west    90 M4, 44 M6    7.696 to 135.948 um
-``csr_*``            80     west    59 M4, 21 M6    116.240 to 136.140 um
-``clk``              1      west    M4              136.236 um
-``reg_clk``          1      west    M4              132.108 um
-``rst_n``            1      west    M4              115.308 um
-``reg_rst_n``        1      west    M6              116.112 um
-``test_mode``        1      west    M4              115.596 um
-``scan_en``          1      west    M4              112.716 um
-``scan_in[15:0]``    16     west    M4              134.316 to 135.756 um
-``m_axis_*``         134    east    104 M4, 30 M6   94.092 to 118.092 um
+``s_axis_*``         134    west    78 M4, 56 M6    5.776 to 129.708 um
+``csr_*``            80     west    75 M4, 5 M6     123.408 to 136.236 um
+``clk``              1      west    M4              129.324 um
+``reg_clk``          1      west    M4              128.748 um
+``rst_n``            1      west    M6              123.920 um
+``reg_rst_n``        1      west    M6              125.456 um
+``test_mode``        1      west    M6              124.432 um
+``scan_en``          1      west    M6              120.080 um
+``scan_in[15:0]``    16     west    M4              127.980 to 133.932 um
+``m_axis_*``         134    east    59 M4, 75 M6    92.844 to 132.108 um
 ``scan_out[15:0]``   16     east    M4              85.164 to 86.604 um
 ===================  =====  ======  ==============  ===================
 
@@ -84,13 +84,13 @@ M7 runs vertically, with 4,151 tracks at a pitch of 0.064 um from 0.016 um
 over the die. Every third track from the first belongs to the chip, which
 gives 1,384 reserved tracks at 0.016 um plus a multiple of 0.192 um, each over
 the full die height. ``flow/reserve_m7.tcl`` blocks them before routing, and
-the placed database of the run ``floorplan_dataflow`` holds the 1,384
+the final database of the run ``signoff_route`` holds the 1,384
 obstructions.
 
 The block puts no wire, via, pin or power landing on a reserved track and keeps
 every M7 shape of its own 0.048 um from a reserved track's centre.
 ``make check-reservation`` proves this on the routed database, and on the run
-``route_first_pass`` none of 149 signal and 1,238 power M7 shapes came near a
+``signoff_route`` none of 173 signal and 6,708 power M7 shapes came near a
 reserved track. The abstract leaves these tracks open and covers the rest of
 M1 to M7.
 
@@ -127,30 +127,26 @@ sign-off tool measures the block's share with the grid fed at its M9 pins, at
 the workload's power.
 
 ========================================  =======  =======
-figure, run ``route_first_pass``          VDD      VSS
+figure, run ``signoff_route``             VDD      VSS
 ========================================  =======  =======
-block's drop, from the M9 pins            2.87%    1.82%
-left to the chip's grid of the 3%         0.13%    1.18%
+block's drop, from the M9 pins            0.54%    0.57%
+left to the chip's grid of the 3%         2.46%    2.43%
 ========================================  =======  =======
 
-These figures are that run's, at 60.3 mW, and leave too little to the chip on
-VDD. The power grid is being redesigned so that the block takes at most 2% on
-each rail, which leaves the chip's grid at least 1%. The sign-off
-configuration holds the block to 2%. No drop has been measured yet on the
-present floorplan.
+These figures are that run's, at 59.0 mW. The sign-off configuration holds
+the block to 2% on each rail, which leaves the chip's grid at least 1%.
 
 Workload power
 ~~~~~~~~~~~~~~
 
 Plan the chip's supply for the workload's power. In the run
-``route_first_pass`` sign-off gave 60.3 mW at 888.889 ps, of which 37.7 mW was
-in the macros. The figure comes from the testbench's full-size registration on
+``signoff_route`` sign-off gave 59.0 mW at 888.889 ps. The figure comes from the testbench's full-size registration on
 the final netlist, at the typical corner, with the stated SRAM powers added.
 Each unit's clock gate is open only in its own phases, and the activity shows
 it. It is an estimate, because the SRAM macros have only a typical view.
 
-The flow's own final report of the same database read 221 mW and a worst drop
-of 22.3% on VDD (19.4% on VSS). That report reads no activity. It gives every
+The flow's own final report of the same database read 235 mW and a worst drop
+of 46.4 mV on VDD (37.4 mV on VSS). That report reads no activity. It gives every
 net OpenSTA's default activity, as if every unit ran at once, at the slow
 corner, so it says nothing about the chip's supply and should not be used for
 it.
@@ -185,15 +181,14 @@ arrival as the block's mean.
 =========================================  ============  ==============
 mean register latency, from the clock pin  slow corner   fast corner
 =========================================  ============  ==============
-``clk``                                    351 ps        231.4 ps
-``reg_clk``                                189 ps        133.4 ps
+``clk``                                    395.9 ps      238.4 ps
+``reg_clk``                                392.0 ps      237.3 ps
 =========================================  ============  ==============
 
-The slow figures are those of the routed database of the run
-``route_first_pass``, and the fast figures those of its clock tree database
-(run ``cts_global_route``, ``make check-clocks-cts-fast``). The tree of the
-present floorplan has not yet been built, so use the latency in the Liberty
-models of the hand-off, which are written from the database that you receive.
+The figures are those of the ECO's final database of the run
+``signoff_route`` (``make check-clocks``, without derates). Use the latency in
+the Liberty models of the hand-off, which are written from the database that
+you receive.
 
 Hold margin
 ~~~~~~~~~~~
@@ -272,8 +267,8 @@ both resets at 1 (released).
 Scan
 ----
 
-The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each of
-818 flops (13,088 scan flops in all). The flops are SDFH cells with only a
+The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 818 or
+819 flops (13,097 scan flops in all, run ``signoff_route``). The flops are SDFH cells with only a
 ``QN`` output, and each chain as a whole does not invert. Each chain shifts
 its ``reg_clk`` flops first, and a ``DLLx1`` lockup latch clocked by
 ``reg_clk`` stands where it passes to the ``clk`` flops. The four reset
@@ -281,11 +276,11 @@ synchronizer flops are on no chain.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold both resets released
 and drive ``clk`` and ``reg_clk`` from one tester clock at 100 MHz, in phase.
-``scan_out[i]`` returns the bit shifted into ``scan_in[i]`` 818 clock cycles
-later. Capture runs in the functional mode, at speed, with ``scan_en`` at 0.
+``scan_out[i]`` returns the bit shifted into ``scan_in[i]`` as many clock
+cycles later as its chain has flops. Capture runs in the functional mode, at speed, with ``scan_en`` at 0.
 ``make scan-sim`` flushed all 16 chains of the final netlist of the run
-``route_first_pass``. The shift mode has not met hold yet (the sign-off
-pending list gives the figure).
+``signoff_route``, where sign-off met hold in the shift mode with 4.3 ps at
+FF.
 
 SRAM timing views
 -----------------

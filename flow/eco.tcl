@@ -133,7 +133,8 @@ puts [format "eco: %d neighbouring cells, %d nets to route again" [llength $neig
 # Remove their wires and route them globally
 # With ECO_ROUTE set to full, every signal wire is removed and the guides are kept, so that detailed routing
 # starts afresh. The router's first pass on a database that keeps its other wires reported 1.9 million
-# markers and 44 GB at 60% on this block, where a fresh route reports 28,627.
+# markers and 44 GB at 60% on this block, where a fresh route reports 28,627. The likely cause is that this
+# session extracted parasitics, which drops the router's patches from every wire that it keeps.
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set dirty [$net getName] $net }

@@ -4,10 +4,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 
 # Load the routed database at both corners
+# The parasitics come from flow/eco_extract.tcl, because this session writes the database.
 eco_load 5_2_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
-eco_extract $::env(OBJECTS_DIR)/eco_vt.spef
+eco_read_parasitics $::env(ECO_SPEF)
 eco_read_constraints func
 eco_report "func before the swap"
 

@@ -103,7 +103,10 @@ eco-only:
 
 # Swap the logic of paths that the last route left under the setup margin to SLVT, which needs no new route
 eco-vt:
-	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_vt_extract \
+		ECO_SPEF=$(ECO_BUILD)/objects/eco_vt.spef
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt \
+		ECO_SPEF=$(ECO_BUILD)/objects/eco_vt.spef
 
 eco-route:
 	$(eco_route)

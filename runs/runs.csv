@@ -16,3 +16,7 @@ cts_leafround,clock tree (trial),-12.3,,7.4,,,
 cts_leafround2,clock tree (trial),8.0,,7.4,,,
 closure_route_eco,ECO final (signoff OPEN on clock slew),10.0,0,5.8,0,0,
 cts_split2,clock tree (trial),-11.2,,6.8,,,
+signoff_route,clock tree,-11.2,,6.8,,,
+signoff_route,global route,2.3,,,0,,
+signoff_route_eco_first,ECO final (port skew 54.4 ps),6.4,0,5.3,0,,
+signoff_route_eco,ECO final after the swap (signoff FAIL: patches dropped),14.2,0,4.3,0,,14554.6

@@ -1,0 +1,147 @@
+Sign-off run: the present flow from synthesis to GDS, its ECO and the whole sign-off
+====================================================================================
+
+This run rebuilt the block from the RTL on a fresh machine with the flow of commit c1a7610 on 8 threads
+(``make cts``, ``make route``), then ran the post-route ECO (``make eco-only``) and the whole sign-off on the
+ECO's final database. It is the first routed database of the tree hook that buffers wide clock nets (commit
+d7ca96c). The ECO grew two steps in this run, each from a miss that the run showed (commits 2e74df2 and
+038656a), and was run again from the flow's routed database with both.
+
+Flow to detailed route
+----------------------
+
+=====================================  ==============================  ==============================
+figure                                 ``closure_route``               this run
+=====================================  ==============================  ==============================
+cells after placement                  98,516                          101,344
+hold buffers, tree + global route      2,822 + 289                     1,742 + 286
+setup after the tree (estimate)        not recorded                    -11.2 ps
+setup after global route (estimate)    +4.5 ps                         +2.3 ps, 18 endpoints inside
+                                                                       the 10 ps margin
+global route overflow, wire            0, 858,581 um                   0, 857,782 um
+detailed route passes                  7                               5 (29,590, 3,219, 1,748, 37, 0)
+detailed route time, peak              1 h 56 min, 39.8 GB             50 min 48 s, 39.8 GB
+routed wire                            680,087 um                      682,862 um
+=====================================  ==============================  ==============================
+
+The tree hook put 14 buffers on wide clock nets, among them the egress leaves whose registers stood 64 to
+135 um from their leaf buffer, and 169 delay buffers ahead of early leaves. The own clock check on
+``4_cts.odb`` passes every slow-corner branch bar (20.0 to 42.3 ps against 44.4 ps), the global skew (61.1
+ps) and the SRAM pins (worst 10.9 ps), and fails the insertion bar (466.5 ps against 440 ps) and six
+fast-corner branch bars (25.4 to 35.6 ps against 16.9 ps). The router took half the time of the closure run,
+with close marker counts after each pass. The cause of the difference was not looked into.
+
+ECO
+---
+
+The first ECO (commit c1a7610) repaired the flow's routed database in the functional mode, routed it afresh
+and found nothing to repair in the shift mode:
+
+==================================  ==========================  ==========================
+figure                              flow's routed database      after the ECO
+==================================  ==========================  ==========================
+setup, slow                         +9.4 ps                     +6.4 ps
+hold, fast                          -12.8 ps, 123 endpoints     +5.3 ps
+hold, shift mode, fast              not read                    +9.7 ps
+cells added by repair                                           738
+==================================  ==========================  ==========================
+
+``signoff run --only clocks,electrical`` on its database passed electrical and the clock slew (the TT slew
+at the egress flops that ``closure_route`` left at 131.0 ps), and failed the port skew: seven egress output
+registers were clocked 54.4 ps after the mean at SS against 44.4 ps. Their path shows the cause::
+
+    clkbuf_3_3_0_egress_clk/Y  (BUFx12)  at (159.2, 71.8) um
+    clkbuf_4_7__f_egress_clk/Y (BUFx12)  at (160.2, 44.6) um, drives only clkbuf_split_10
+    clkbuf_split_10/Y          (BUFx8)   at (260.8, 79.4) um, 135.4 um away, 81.2 ps for its stage
+    u_egress.m_axis_tdata[97]$_SDFFCE_PN0P_/CLK   471.0 ps, mean of clk 415.2 ps (own extraction, SS)
+
+The tree builder placed the leaf 135 um from its seven registers, and the hook's buffer at the run's
+centre then drove them over a long wire. The ECO's functional round now drives such a far buffer from the
+stage's own input net and removes the stage, where the registers behind it are over 30 ps late
+(``eco_bypass_late_stages`` in ``flow/eco_timing.tcl``). That clocks the seven registers about 50 ps earlier
+at SS, and their scan links to the neighbouring egress flops had 25.4 to 37.8 ps of hold at FF, so the stage
+is taken out ahead of hold repair, which then pads those links.
+
+Before that, the bypass was tried as a round of its own on the ECO's routed database with only the changed
+clock net to route. The router's first pass reported 0 markers at 20% and 1,232,754 at 30% at 42 GB, as the
+timing round's incremental route did in ``closure_route``, and was stopped. The same steps on the small ORFS
+design ``gcd`` routed incrementally in a fresh session without trouble (71 markers after the first pass
+against 63 for a full route), so the cause lies in this block and is still not found.
+
+The second ECO (commit 2e74df2) ran from the flow's routed database again:
+
+==================================  ==========================  ==========================
+figure                              flow's routed database      after the ECO
+==================================  ==========================  ==========================
+setup, slow                         +9.4 ps                     -0.8 ps, 1 endpoint
+hold, fast                          -12.8 ps, 123 endpoints     +4.3 ps
+hold, shift mode, fast              not read                    +9.5 ps
+cells added by repair                                           769, and 1 removed
+detailed route                                                  8 passes (29,232 to 0),
+                                                                58 min 30 s, 40.5 GB
+==================================  ==========================  ==========================
+
+Repair had left setup at +10.0 ps on the global route estimate, and the full reroute took 10.8 ps from one
+path. Any further repair that adds or moves a cell needs another full route (about an hour), which moves
+other paths by a few ps again. The three ASAP7 flavours share their footprints and pins, so a swap to SLVT
+keeps every wire. The ECO now ends with such a swap on the logic of every path under the 10 ps setup margin
+(``flow/eco_vt.tcl``, commit 038656a): 28 of 40 cells on those paths were swapped in one round, and setup
+rose to +14.2 ps at SS with hold unchanged (+4.3 ps at FF).
+
+Sign-off of the ECO's database
+------------------------------
+
+``signoff run signoff/lewis_pcr.toml -D results=build/flow/eco/results --record`` on the final database of the
+second ECO, with the swap, ended in SIGNOFF FAIL: 25 checks passed, and routing, drc and lvs failed. Every
+timing, clock and electrical item passed:
+
+=====================  ==========================================  ==========================================
+item                   ``closure_route`` (ECO)                     this run
+=====================  ==========================================  ==========================================
+setup, func SS         +10.0 ps                                    +14.2 ps
+hold, func and shift   +5.8 ps (FF), +14.5 (TT), +24.1 (SS)        +4.3 ps (FF), +14.3 (TT), +21.6 (SS)
+clock slew, TT         131.0 ps on 42 egress flops (open)          47.9 ps worst of 13,117 pins
+port skew, SS          44.7 ps                                     40.5 ps, 0 of 276 port registers over
+ir                     0.54% VDD, 0.57% VSS at 59.0 mW             0.54% VDD, 0.57% VSS at 59.0 mW
+wire                   681,184 um                                  680,939 um
+=====================  ==========================================  ==========================================
+
+The three failures have one cause. ``flow/eco_vt.tcl`` extracted parasitics and then wrote the database in the
+same session, and extraction drops the router's patches from the wires in memory (the sign-off guide's
+routing section says so). The router's checker then found 890 M2, 6,712 M3, 559 M4 and 23 M5 corner
+spacing markers and a few end-of-line ones; the deck found 33,175 V1 enclosures by M2 (V1.M2.EN.2) and 2,628
+corner spacings on M2 and M3; and lvs missed 11 M2 shapes of the database in the GDS. The opens and shorts
+traces passed. The swap now reads the parasitics that a session of its own extracted
+(``flow/eco_extract.tcl``), and writes the database from a session that extracted nothing.
+
+The same cause very likely explains the incremental ECO routes that exploded (1.9 million markers in
+``closure_route``, 1.2 million here): ``flow/eco.tcl`` writes the database for routing after extracting it, so
+every wire that it keeps has lost its patches. A route that keeps the unchanged wires has not been tried
+since.
+
+Own checks on the same database (``make -k own-checks own-checks-selftest scan-sim scan-sim-selftest
+xreset-sim`` with ``CHECK_ODB``, ``CHECK_SPEF`` and ``SCAN_NETLIST`` on it): reservation (0 of 173 signal and
+0 of 6,708 power M7 shapes on a reserved track), overflow, SLVT share (9.0% of 107,116 cells), utilization
+(46.2%), matching cycles, the scan flush of 16 chains of 818 to 819 flops and the four-state reset simulation
+pass, and every self-test rejects its damaged input. The clock check fails:
+
+=======================  ==============================  ==============================  ==========
+figure                   final, slow                     final, fast                     bar
+=======================  ==============================  ==============================  ==========
+clk insertion, max       436.2 ps (pass)                 270.9 ps                        440 ps
+clk global skew          65.8 ps (pass)                  47.4 ps                         89 ps
+branches over their bar  5, 47.2 to 51.4 ps              6, 22.6 to 46.0 ps              44.4, 16.9
+SRAM pins, worst         22.9 ps late                    15.9 ps late                    11.2 ps
+=======================  ==============================  ==============================  ==========
+
+The routed tree reads about 10 ps more branch skew at the slow corner than the tree's own estimate (37.6 to
+42.3 ps on ``4_cts.odb``). The bypass took the insertion under its bar. The views of the hand-off were written
+from this database and their checks passed (abstract, both Liberty models, each self-test rejected its damaged
+copy), but the database is not the one to hand off.
+
+Recovery
+--------
+
+The routed database before the swap was overwritten, so the swapped database had every signal wire removed,
+kept its guides and was routed again in full (``make eco-route``), then swapped, filled and reported with the
+corrected scripts. That route was still running when this record was written.
