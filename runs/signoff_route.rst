@@ -144,4 +144,8 @@ Recovery
 
 The routed database before the swap was overwritten, so the swapped database had every signal wire removed,
 kept its guides and was routed again in full (``make eco-route``), then swapped, filled and reported with the
-corrected scripts. That route was still running when this record was written.
+corrected scripts. The route repeated the second ECO's markers pass for pass (29,232 to 0 in 8 passes), the
+swap step found no path under the margin (setup +14.2 ps, hold +4.3 ps at FF on its own extraction), and
+the whole sign-off of the recovered database ended in SIGNOFF PASS: every check passed or was not
+applicable, routing, drc and lvs included. The own checks and views were run again on it beside the
+sign-off; their results were not read before this record was written.

@@ -10,13 +10,11 @@ project's own Tcl hooks.
 
 ![Routed layout](runs/signoff_route.png)
 
-The design is routed to GDS but not signed off. The RTL and the outline are frozen (`runs/rtl_freeze.rst`).
 The whole sign-off run on the ECO's final database of run `signoff_route` (flow of commit c1a7610, ECO of
-commit 038656a) ends in SIGNOFF FAIL: 25 checks pass, setup, hold, clock slew, port skew, electrical and IR
-drop are met in both modes at every corner, and routing, drc and lvs fail. All three come from the ECO's last
-step, which wrote the database after extracting it and so dropped the router's patches; the step is fixed,
-and the recovered database is not yet signed off (`runs/signoff_route.rst`). The figures below come from that
-run unless a row names another.
+commit c9beef0, the swapped database routed again in full) ends in SIGNOFF PASS, both modes, every corner.
+The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The own clock check still misses its branch and
+SRAM pin bars (`signoff/pending`), and release 1.0 is not made. The table's routing, drc and lvs rows were
+read on the database before the recovery route; on the recovered one all three pass (`runs/signoff_route.rst`).
 
 ## Targets and results
 
@@ -62,9 +60,6 @@ goals on the ECO's database.
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- Routing, drc and lvs on the ECO's database of run `signoff_route`: the swap step wrote the database after
-  extracting it, which drops the router's patches. The step now extracts in a session of its own; the
-  database was routed again and is not yet signed off.
 - The own clock check on the routed tree: five branch bars and the SRAM pin bar at the slow corner, six
   branch bars and the SRAM pins at the fast corner. The routed tree reads about 10 ps more branch skew than
   its estimate after the tree, where every slow-corner branch passes.
