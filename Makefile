@@ -38,9 +38,12 @@ check: place bench xreset-sim xreset-selftest check-matching check-matching-self
 # ECO's final database, netlist and parasitics.
 ECO_CHECKS = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
 
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS) --out $(OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS) $(SIGNOFF_FLAGS) --out $(OUT)/full || status=1; \
 	$(MAKE) -k own-checks own-checks-selftest scan-sim scan-sim-selftest xreset-sim $(ECO_CHECKS) || status=1; \
 	exit $$status
 

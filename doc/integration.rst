@@ -295,8 +295,9 @@ it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database into
-``build/flow/handoff``. The commit that made a set of views is given in the
+``make handoff`` writes the views from the ECO's final database, the one
+that ``make signoff`` built and signed off, into ``build/flow/handoff``, and
+then runs the checks of the views. The commit that made a set of views is given in the
 README's release line.
 
 =========================  ==============================================  ======================

@@ -1,8 +1,8 @@
 # Lewis-PCR hand-off views and their checks
 
-# The views are written from HANDOFF_RESULTS into HANDOFF. Each step runs an own script through ORFS's run
-# target, which loads the design's settings and rebuilds nothing.
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+# The views are written from HANDOFF_RESULTS, the ECO's final database that sign-off reads, into HANDOFF. Each
+# step runs an own script through ORFS's run target, which loads the design's settings and rebuilds nothing.
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF ?= $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
@@ -12,9 +12,18 @@ HANDOFF_RUN = $(FLOW_MAKE) --no-print-directory run HANDOFF_RESULTS=$(HANDOFF_RE
 .PHONY: handoff handoff-views handoff-abstract handoff-copies check-abstract check-abstract-selftest \
 	check-liberty check-liberty-selftest check-handoff-repeat check-handoff-repeat-selftest
 
-# GDS, abstract, timing models at both corners, netlist, parasitics and constraints for the chip
-handoff: final
+# GDS, abstract, timing models at both corners, netlist, parasitics and constraints for the chip, then every
+# check of the views with its self-test
+# It reads the database that make signoff built and builds nothing itself, so a missing database fails it.
+# Every check runs even after a failure, and the target fails if any of them did.
+HANDOFF_CHECKS = check-abstract check-abstract-selftest check-liberty check-liberty-selftest \
+	check-handoff-repeat check-handoff-repeat-selftest
+
+handoff:
+	@test -f $(HANDOFF_RESULTS)/6_final.odb || \
+		{ echo "handoff: $(HANDOFF_RESULTS)/6_final.odb is missing; run make signoff first"; exit 1; }
 	$(MAKE) handoff-views
+	$(MAKE) -k $(HANDOFF_CHECKS)
 
 handoff-views: handoff-copies handoff-abstract $(addprefix handoff-constraints-,$(HANDOFF_MODES))
 

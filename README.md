@@ -90,7 +90,8 @@ Icarus Verilog, KLayout and Python 3.
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages under `build/flow/results` |
 | `make eco` | the post-route timing ECO of the routed database, to GDS under `build/flow/eco/results` (`eco-only` starts from an existing routed database) |
 | `make signoff` | the flow and its ECO to GDS from a clean checkout, the whole sign-off run on the ECO's database and every own check (about 4 hours on 8 threads, from the stage times of run `signoff_route`, two full detailed routes among them) |
-| `make handoff` | GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff` |
+| `make handoff` | from the database that `make signoff` built: GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff`, then the checks of the abstract and both Liberty views, the repeat check, and each one's self-test |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the sign-off tool's release bars |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-sim`, `xreset-sim` | the scan flush through every chain, and the four-state reset simulation |
 | `make own-checks` | M7 reservation and overflow, SLVT share, utilization, clock tree, matching cycles |
