@@ -206,7 +206,9 @@ against the frozen outline, the tree and the grid. These findings changed the fl
        clocks (slew 47.9 ps at TT, port skew 40.5 ps) once the ECO bypasses a far stage ahead of seven egress
        registers, and the own check's insertion and global skew at SS. Five branches (47.2 to 51.4 ps) and
        the SRAM pins (22.9 ps late) still miss at SS on the routed tree, and six branches at FF; the tree
-       passed every slow-corner branch bar on its own estimate.
+       passed every slow-corner branch bar on its own estimate. The routed skew lies between leaves, whose
+       nets route on M2 and M3 while the tree is estimated on M5 (``runs/signoff_route.rst``, clock tree
+       after routing). Open.
    * - Scan ports unbuffered and long scan links too slow
      - 28 scan ports met logic directly, because the chains were stitched after the ports were buffered, and
        10 links exceeded 320 ps. 4,123 of 8,990 hold buffers sat on shift paths.

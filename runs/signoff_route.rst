@@ -147,5 +147,49 @@ kept its guides and was routed again in full (``make eco-route``), then swapped,
 corrected scripts. The route repeated the second ECO's markers pass for pass (29,232 to 0 in 8 passes), the
 swap step found no path under the margin (setup +14.2 ps, hold +4.3 ps at FF on its own extraction), and
 the whole sign-off of the recovered database ended in SIGNOFF PASS: every check passed or was not
-applicable, routing, drc and lvs included. The own checks and views were run again on it beside the
-sign-off; their results were not read before this record was written.
+applicable, routing, drc and lvs included.
+
+The own checks and the views were run again on the recovered database (``make -k own-checks
+own-checks-selftest scan-sim scan-sim-selftest xreset-sim`` and the view targets with ``HANDOFF_RESULTS`` on
+it). Every own check gave the figures above, the clock check included, and every self-test rejected its
+damaged input. The abstract check (size, 388 pins, 386 signal pins on M4 and M6 in place, M8 and M9 supply
+pins, obstructions on M1 to M7 only, 1,384 reserved M7 gaps over the whole height at 0.192 um pitch from
+0.016 um) and both Liberty checks (386 setup, 384 hold, 368 clock-to-output and 6 input-to-output arcs at each
+corner, none more than 0.1 ps from the block's own timing) passed.
+
+Clock tree after routing
+------------------------
+
+A scratch reading of the routed tree (latency of every register at each corner without derates, grouped by
+the leaf net that clocks it, on the final database and ``6_final.spef``) shows where the branch skew comes
+from:
+
+====================  ======  =============================  ===========================  ===================
+branch                leaves  leaf means, SS                 leaf means, FF               worst inside a leaf
+====================  ======  =============================  ===========================  ===================
+``u_scoring_gate``    92      380.7 to 431.3 ps (50.6)       225.8 to 270.5 ps (44.7)     3.6 ps
+``u_ingress_gate``    44      370.5 to 419.9 ps (49.4)       228.1 to 256.1 ps (28.0)     5.9 ps
+``u_egress_gate``     18      389.2 to 435.3 ps (46.1)       233.3 to 267.2 ps (33.9)     7.5 ps
+``u_feature_gate``    211     376.1 to 421.1 ps (45.0)       224.3 to 252.4 ps (28.1)     5.1 ps
+``u_gather_gate``     73      372.2 to 415.3 ps (43.1)       224.7 to 249.8 ps (25.1)     9.1 ps
+``u_match_gate``      170     391.8 to 418.6 ps (26.8)       233.4 to 255.5 ps (22.1)     3.1 ps
+``u_hypothesis_gate`` 124     387.6 to 405.6 ps (18.0)       229.9 to 241.9 ps (12.0)     5.3 ps
+====================  ======  =============================  ===========================  ===================
+
+The skew lies between leaves, not inside them. In the feature and gather branches the latest leaves are
+those behind the delay stages that the tree hook added to leaves that were early on its estimate, so the
+estimate that the hook balanced against is off by about the size of a stage. The routed clock wires show
+why: the 457 upper clock nets run 97% on M4 to M6, as the platform's clock layer range asks of the global
+router, but the 877 leaf nets (20.0 mm of 33.9 mm) run 96% on M2 and M3, which the range does not bind,
+while the tree and the hook estimate every clock wire on M5. M2 has 2.4 times and M3 1.9 times the
+resistance of M5 in the platform's figures. Not yet tried: balancing the leaves again after global
+route, on parasitics from the global route's own layers, where the leaf nets' M2 and M3 already show.
+
+The branch bar was derived for a scan link, a flop's ``QN`` to its neighbour's ``SI``. The same reading of
+the 12,560 scan links between ``clk`` registers found the capture flop clocked up to 48.2 ps (SS) and 43.4 ps
+(FF) before the launch flop. The worst link lies inside the scoring branch
+(``u_scoring_unit.u_scoring.pose_hypothesis[7]`` to ``pose_rotation[18]``), and others cross from one branch
+to another (``u_egress.m_axis_tdata[87]`` to ``u_match_array.load_row[1]``, 39.5 ps at SS), where the
+check applies only the global bar (89 ps). So the branch bar, as measured over a whole branch, neither
+bounds every scan link nor is the figure that its derivation is about. Hold on those links is met at sign-off by the repair's buffers. The scratch script is not part of
+the project.

@@ -13,8 +13,7 @@ project's own Tcl hooks.
 The whole sign-off run on the ECO's final database of run `signoff_route` (flow of commit c1a7610, ECO of
 commit c9beef0, the swapped database routed again in full) ends in SIGNOFF PASS, both modes, every corner.
 The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The own clock check still misses its branch and
-SRAM pin bars (`signoff/pending`), and release 1.0 is not made. The table's routing, drc and lvs rows were
-read on the database before the recovery route; on the recovered one all three pass (`runs/signoff_route.rst`).
+SRAM pin bars (`signoff/pending`), and release 1.0 is not made.
 
 ## Targets and results
 
@@ -37,8 +36,8 @@ read on the database before the recovery route; on the recovered one all three p
 | outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `signoff_route`, `make check-utilization` |
 | M7 reservation | one track in three free of block metal | 0 of 173 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `signoff_route` |
 | global route with the reservation | zero overflow | 0 | `signoff_route` |
-| routing and DRC | no violation | router 0 after its last pass; the sign-off checker and deck fail on the dropped patches (open) | same |
-| LVS, equivalence, crossings | pass | LVS fails on 11 M2 shapes missing from the GDS (open); opens and shorts, equivalence and crossings pass | same |
+| routing and DRC | no violation | router 0 after its last pass; the sign-off checker and the deck pass | same |
+| LVS, equivalence, crossings | pass | pass | same |
 | static IR drop | at most 3% per rail (block goal 2%) | 0.54% VDD, 0.57% VSS at 59.0 mW | same |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | pass | same |
 | clock tree | own bars (plan, clocking section) | insertion 436.2 ps and global skew 65.8 ps pass at SS; five branches (47.2 to 51.4 ps) and the SRAM pins (22.9 ps late) miss, and six branches at FF | `make check-clocks`, `signoff_route` |
@@ -72,7 +71,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
   are each two to four times their first estimate (`make unit-sizes`, plan, budgets section).
 - `make -j2 check` took 34 minutes on a clean clone of 1bdd3a4 with an empty home folder while the flow
   ran beside it, over the 20 minutes that CI aims at.
-- Hand-off views have not been written from a signed-off database, and release 1.0 is not made.
+- Release 1.0 is not made. The hand-off views were written from the signed-off database of run
+  `signoff_route`, and the checks of the abstract and of both Liberty models pass on them.
 
 ## Use
 
