@@ -55,7 +55,8 @@ proc same_text {one two} {
 # Compare every view
 set names [lsort [glob -nocomplain -tails -directory $first *]]
 set others [lsort [glob -nocomplain -tails -directory $second *]]
-result "views" [expr {[llength $names] >= 9}] "[llength $names] files in the first write, [llength $others] in the second"
+# Both writes must hold the nine views under the same names.
+result "views" [expr {[llength $names] >= 9 && $names eq $others}] "[llength $names] files in the first write, [llength $others] in the second"
 foreach name $others {
   if {$name ni $names} { result $name 0 "only in the second write" }
 }

@@ -92,4 +92,4 @@ check-handoff-repeat-selftest: | $(CHECK_DIR)
 	cp -rl $(REPEAT_DIR)/first $(CHECK_DIR)/repeat_damaged
 	sed -i '0,/^  SIZE /s/^  SIZE .*/  SIZE 1 BY 1 ;/' $(CHECK_DIR)/repeat_damaged/lewis_pcr.lef
 	rm $(CHECK_DIR)/repeat_damaged/lewis_pcr_shift.sdc
-	$(call expect_failure,$@,FIRST_DIR=$(REPEAT_DIR)/first SECOND_DIR=$(CHECK_DIR)/repeat_damaged $(REPEAT_CHECK),'lewis_pcr.lef' 'lewis_pcr_shift.sdc')
+	$(call expect_failure,$@,FIRST_DIR=$(REPEAT_DIR)/first SECOND_DIR=$(CHECK_DIR)/repeat_damaged $(REPEAT_CHECK),'views' 'lewis_pcr.lef' 'lewis_pcr_shift.sdc')
