@@ -182,8 +182,22 @@ estimate that the hook balanced against is off by about the size of a stage. The
 why: the 457 upper clock nets run 97% on M4 to M6, as the platform's clock layer range asks of the global
 router, but the 877 leaf nets (20.0 mm of 33.9 mm) run 96% on M2 and M3, which the range does not bind,
 while the tree and the hook estimate every clock wire on M5. M2 has 2.4 times and M3 1.9 times the
-resistance of M5 in the platform's figures. Not yet tried: balancing the leaves again after global
-route, on parasitics from the global route's own layers, where the leaf nets' M2 and M3 already show.
+resistance of M5 in the platform's figures.
+
+The same reading on ``4_cts.odb``, once with the tree's own estimate (clock wires on M5, from the placement)
+and once with parasitics from a fresh global route of it, follows the routed leaf means closely inside each
+branch (correlation 0.92 to 0.97, except egress at 0.67 and 0.75 and ingress at 0.89 and 0.81), but
+compresses them: the feature branch reads 36.0 ps on the tree's estimate and 37.7 ps on the global route's,
+against 45.0 ps routed, and the scoring branch 38.1 and 43.6 ps against 50.6 ps. Parasitics from the global
+route therefore do not cure the estimate, and balancing the leaves after global route is not the fix.
+
+A balance from the routed latencies themselves would be an ECO step. A scratch model that adds whole delay
+stages to early leaves, chosen on the slow corner's routed figures, brings every slow-corner branch to 16 to
+26 ps, and leaves the fast corner at 15 to 28 ps, with the scoring and ingress branches still over 16.9 ps
+whatever the stage size (10, 15 or 20 ps at SS). The leaves' order differs between the corners, so the fast
+bar would also need stages chosen on both corners and a faster path to the scoring branch's three latest
+leaves (419.5 to 431.3 ps at SS, at x 70 to 75 um, where its earliest leaves stand at 186 to 223 um).
+Neither has been built.
 
 The branch bar was derived for a scan link, a flop's ``QN`` to its neighbour's ``SI``. The same reading of
 the 12,560 scan links between ``clk`` registers found the capture flop clocked up to 48.2 ps (SS) and 43.4 ps

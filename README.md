@@ -70,7 +70,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
 - Size: 98,507 cells against the corrected plan of 100,000. The grid gather, feature unit and scoring path
   are each two to four times their first estimate (`make unit-sizes`, plan, budgets section).
 - `make -j2 check` took 34 minutes on a clean clone of 1bdd3a4 with an empty home folder while the flow
-  ran beside it, over the 20 minutes that CI aims at.
+  ran beside it, over the 20 minutes that CI aims at; CI of commit 32a88ac took 18 minutes (1,082 s) on an
+  idle machine.
 - Release 1.0 is not made. The hand-off views were written from the signed-off database of run
   `signoff_route`, and the checks of the abstract and of both Liberty models pass on them.
 
