@@ -503,6 +503,14 @@ runs included, which reset each domain alone and both together in every
 cycle of the two crossings, from random values and at any offset, and start
 a run in the first cycle after each reset.
 
+The whole sign-off runs of run ``signoff_route`` and of release 1.0 (``runs/release_1_0.rst``) drew the same
+30 mutants and caught 27 of them, with 20 of 20 in control logic. Mutant 25 (``core_crossing.sv`` line
+108, ``idle`` inverted) failed a run in the first and hung the bench in the second; the tool counts both as
+caught. Two were proved equivalent
+and three were set aside by the tool's rule and drawn again, the memory owner select among them. Their three
+survivors are the translation step, the correspondence read hold and the hypothesis clock gate of the table
+below.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 36 24

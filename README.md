@@ -12,8 +12,14 @@ project's own Tcl hooks.
 
 The whole sign-off run on the ECO's final database of run `signoff_route` (flow of commit c1a7610, ECO of
 commit c9beef0, the swapped database routed again in full) ends in SIGNOFF PASS, both modes, every corner.
-The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The own clock check still misses its branch and
-SRAM pin bars (`signoff/pending`), and release 1.0 is not made.
+The RTL and the outline are frozen (`runs/rtl_freeze.rst`).
+
+**Release 1.0** is tag `v1.0`, commit d4198c1. A clean clone of it, with an empty home folder, rebuilt the
+whole level with `make signoff SIGNOFF_FLAGS=--release` (3 h 24 min on 8 threads) and then `make handoff`:
+the sign-off run with the release bars ended in SIGNOFF PASS, every figure of the table below came out equal,
+and the hand-off views and their checks passed (`runs/release_1_0.rst`). The own clock check still misses
+its branch and SRAM pin bars on the routed tree (`signoff/pending`), so `make signoff` ends with an error
+from that check alone.
 
 ## Targets and results
 
@@ -24,7 +30,7 @@ SRAM pin bars (`signoff/pending`), and release 1.0 is not made.
 | matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `signoff_route` |
 | bit-exact results | every output equals the model | every bench run on RTL and both netlists | `signoff_route` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | same |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20 | same, verification guide |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | same, verification guide |
 | core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +14.2 ps (func, SS) | same |
 | hold, every corner | at least 0 | +4.3 ps (FF), +14.3 ps (TT), +21.6 ps (SS), both modes | same |
 | register clock | 4 ns, 120 ps setup uncertainty | inside the figures above | same |
@@ -60,20 +66,18 @@ goals on the ECO's database.
 Open (each in `signoff/pending` with its figure, or listed here):
 
 - The own clock check on the routed tree: five branch bars and the SRAM pin bar at the slow corner, six
-  branch bars and the SRAM pins at the fast corner. The routed tree reads about 10 ps more branch skew than
-  its estimate after the tree, where every slow-corner branch passes.
+  branch bars and the SRAM pins at the fast corner. The skew lies between leaves, and the tree's estimate
+  compresses it (`runs/signoff_route.rst`, clock tree after routing).
 - Detailed routing takes about an hour and 40 GB on 8 threads, and `make eco` routes the whole database a
   second time. The routes that kept the unchanged wires exploded (1.9 and 1.2 million markers), most likely
   because the ECO writes its database after extracting it; a route that keeps them has not been tried since.
-- Four mutants survive (26 of 30 caught, at the bar); none changes a port (`doc/verification.rst`).
+- Three mutants survive in the sign-off runs (27 of 30 caught); none changes a port (`doc/verification.rst`).
 - The hypothesis unit's own gate is open in 98.9% of scoring cycles, so it saves little power.
 - Size: 98,507 cells against the corrected plan of 100,000. The grid gather, feature unit and scoring path
   are each two to four times their first estimate (`make unit-sizes`, plan, budgets section).
 - `make -j2 check` took 34 minutes on a clean clone of 1bdd3a4 with an empty home folder while the flow
   ran beside it, over the 20 minutes that CI aims at; CI of commit 32a88ac took 18 minutes (1,082 s) on an
   idle machine.
-- Release 1.0 is not made. The hand-off views were written from the signed-off database of run
-  `signoff_route`, and the checks of the abstract and of both Liberty models pass on them.
 
 ## Use
 
