@@ -69,8 +69,10 @@ Open (each in `signoff/pending` with its figure, or listed here):
   branch bars and the SRAM pins at the fast corner. The skew lies between leaves, and the tree's estimate
   compresses it (`runs/signoff_route.rst`, clock tree after routing).
 - Detailed routing takes about an hour and 40 GB on 8 threads, and `make eco` routes the whole database a
-  second time. The routes that kept the unchanged wires exploded (1.9 and 1.2 million markers), most likely
-  because the ECO writes its database after extracting it; a route that keeps them has not been tried since.
+  second time. The routes that kept the unchanged wires exploded (1.9 and 1.2 million markers) because the ECO
+  writes its database in the session that extracted it: a probe that read parasitics from a session of its
+  own routed 2,454 new buffers with 2,586 markers after the first pass (`runs/eco_incremental_probe.rst`).
+  The ECO does not do so yet.
 - Three mutants survive in the sign-off runs (27 of 30 caught); none changes a port (`doc/verification.rst`).
 - The hypothesis unit's own gate is open in 98.9% of scoring cycles, so it saves little power.
 - Size: 98,507 cells against the corrected plan of 100,000. The grid gather, feature unit and scoring path
