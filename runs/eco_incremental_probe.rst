@@ -22,13 +22,16 @@ nets without wires at the route        every signal net              4,835
 first pass                             29,232 markers, 20 min 5 s    2,586 markers, 16 min 0 s
 second pass                            3,164, 22 min 58 s            382, 16 min 12 s
 third pass                             1,968, 9 min 25 s             325, 3 min 0 s
+last pass                              0 after 8 passes              0 after 5 passes (5, then 0)
+detailed route in all                  59 min 25 s                   37 min 27 s
 peak memory                            40.1 GB                       40.2 GB
 =====================================  ============================  ============================
 
 The route that keeps the wires did not explode: its first pass left a tenth of the markers of a fresh
 route, so the dropped patches were the cause. The first two passes still cost 16 minutes each, against 20 and 23
 minutes for the fresh route of the release's ECO (``runs/release_1_0.rst``), because the router works over
-the whole die in each. The probe's route had not ended when this record was written.
+the whole die in each. The route ended with no violation in 5 passes and 37 min 27 s, against 59
+min 25 s, with three times the ECO's cells to place. Its timing and its sign-off were not read.
 
 Not yet done: the ECO reading its parasitics from a session of its own as committed code, and the incremental
 route as the ECO's default, each judged on a full ``make eco`` against sign-off.
