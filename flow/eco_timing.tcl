@@ -196,3 +196,123 @@ proc eco_bypass_late_stages {clock late_ps far_um} {
   }
   return [llength $bypasses]
 }
+
+# Record the placement and connections before a round's edits, and start an incremental global route
+proc eco_record {} {
+  set block [ord::get_db_block]
+  set ::eco_masters [dict create]
+  set ::eco_locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::eco_locations [$inst getName] [$inst getLocation]
+  }
+  set ::eco_connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::eco_connections [$net getName] [eco_net_pins $net]
+  }
+  source $::env(FASTROUTE_TCL)
+  log_cmd global_route -start_incremental
+}
+
+# Legalize a round's edits, unroute the nets that they touch, route them globally and write the database
+# for detailed routing; a round that changed nothing writes nothing.
+proc eco_commit {round} {
+  set block [ord::get_db_block]
+  set masters $::eco_masters
+  set locations $::eco_locations
+  set connections $::eco_connections
+  # Lock every unchanged cell and legalize the rest around it
+  # Only new and resized cells may move, so that the routing of the rest stays valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Collect the changed cells
+  set added {}
+  set resized {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend added $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+      lappend moved $inst
+    }
+  }
+  set removed 0
+  dict for {name master} $masters {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+  }
+  puts [format "eco: %s round, %d cells added, %d resized, %d moved, %d removed" $round \
+    [llength $added] [llength $resized] [llength $moved] $removed]
+  if {![llength $added] && ![llength $resized] && !$removed} {
+    puts "eco: the $round round changed nothing, so the routed database stands"
+    return 0
+  }
+
+  # Find the nets to route again
+  # Every net whose pins changed or moved is unrouted. The nets of the cells that abut a changed cell in its row
+  # are unrouted too, because the router chooses their pin access again and stops (DRT-1231) where an old wire
+  # lands on a pin that has lost its access point.
+  set dirty [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [eco_net_pins $net]} {
+      dict set dirty $name $net
+    }
+  }
+  set changed [concat $added $resized $moved]
+  foreach inst $changed {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
+    }
+  }
+  set neighbours [eco_neighbours $changed]
+  foreach inst $neighbours {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
+    }
+  }
+  puts [format "eco: %d neighbouring cells, %d nets to route again" [llength $neighbours] [dict size $dirty]]
+
+  # Remove their wires and route them globally
+  # Detailed routing then routes these nets and keeps every other wire. A session that extracts parasitics
+  # drops the router's patches from the wires in memory, and a route from a database written after it began
+  # with 1.9 million markers at 44 GB; so no round extracts, each reads the parasitics of a session of its own.
+  # With ECO_ROUTE set to full, every signal wire is removed and the guides are kept, so that detailed routing
+  # starts afresh.
+  if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} { dict set dirty [$net getName] $net }
+    }
+    puts "eco: every signal wire removed for a full detailed route"
+  }
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  # Write the database for detailed routing
+  if {$round ne "clock"} { eco_report "$round repaired, before routing" }
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  return 1
+}

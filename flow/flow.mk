@@ -54,22 +54,31 @@ final:
 # along, because sign-off reads every file of the level from one results folder.
 ECO_BUILD = $(FLOW_BUILD)/eco
 ECO_RESULTS = $(ECO_BUILD)/results
+ECO_OBJECTS = $(ECO_BUILD)/objects
 ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_MAKE = $(call orfs_make,$(ECO_BUILD))
 ECO_ROUTE_ATTEMPTS = 3
-# Route the whole ECO database afresh from its guides (see flow/eco.tcl)
-export ECO_ROUTE ?= full
+# Route only the nets that a round changed, and keep every other wire (see flow/eco_timing.tcl); full routes
+# the whole database afresh from its guides.
+export ECO_ROUTE ?= incremental
 
 # Route the ECO's database in detail, again after removing the wires of pins that lost their access
+# The router's log of each round is kept under the round's name.
 define eco_route
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-		echo "eco: detailed route, attempt $$attempt"; \
-		$(ECO_MAKE) do-5_2_route && exit 0; \
+		echo "eco: detailed route of the $(ECO_ROUND) round, attempt $$attempt"; \
+		if $(ECO_MAKE) do-5_2_route; then \
+			cp $(ECO_BUILD)/logs/5_2_route.log $(ECO_BUILD)/logs/5_2_route_$(ECO_ROUND).log; exit 0; fi; \
 		grep -q 'DRT-1231' $(ECO_BUILD)/logs/5_2_route.log || exit 1; \
 		$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_eco_unroute_$$attempt \
 			ECO_ROUTE_LOG=$(ECO_BUILD)/logs/5_2_route.log || exit 1; \
 	done; \
 	echo "eco: detailed route failed $(ECO_ROUTE_ATTEMPTS) times"; exit 1
+endef
+
+# Extract the ECO's routed database into $(1), in a session that writes no database
+define eco_extract
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_$(2)_extract ECO_SPEF=$(1)
 endef
 
 eco: route
@@ -79,27 +88,61 @@ eco: route
 # The shift round reads the parasitics extracted from the functional round's final route, and the ECO's own
 # report on that route equalled sign-off's hold to the tenth of a ps (run closure_route), so its margin need not
 # cover an estimate. It keeps the 4 to 6 ps by which flat timing at a top reads hold worse than the block
-# alone. The flow's margin of 10 ps would send a round whose reroute moved hold by a few ps into another full
-# route (1.5 h) for no miss at sign-off.
+# alone. The flow's margin of 10 ps would send a round whose reroute moved hold by a few ps into another route
+# for no miss at sign-off.
 ECO_SHIFT_HOLD_MARGIN = 6
 
-# Repair the functional mode with the clock tree's late leaves, then hold in the shift mode on the routed result
+# Clock balance rounds
+# Each round measures every clock leaf at both corners from the routed parasitics, plans sizes and delay stages
+# (flow/eco_clock_plan.py), applies them and routes the changed nets. The first round also pulls in far leaves
+# and takes a stage's delay from the plan's default; the second measures what the first round's stages gave.
+ECO_CLOCK_ROUNDS = 1 2 3
+ECO_CLOCK_STAGE_CELL = BUFx2_ASAP7_75t_L
+ECO_CLOCK_MEASURE = $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock_measure.tcl
+
+# The ECO: clock balance, then the functional mode's repair with the balanced tree, then hold in the shift mode
+# on the routed result
 # Each mode is repaired in a session of its own, because a second mode in one session (read_sdc -mode with
 # define_scene) aborted in repair_timing and in the slack queries. A round writes a database for routing only
 # when it changed something.
 eco-only:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_2_route.odb
+	rm -f $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_2_route.odb $(ECO_OBJECTS)/eco_clock_*
 	cp $(ECO_SOURCE)/5_2_route.odb $(ECO_RESULTS)/5_2_route_before_eco.odb
+	cp $(ECO_SOURCE)/5_2_route.odb $(ECO_RESULTS)/5_2_route.odb
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_func ECO_MODE=func
-	if [ -f $(ECO_RESULTS)/5_1_grt.odb ]; then $(MAKE) eco-route; \
-	else cp $(ECO_RESULTS)/5_2_route_before_eco.odb $(ECO_RESULTS)/5_2_route.odb; fi
-	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_shift ECO_MODE=shift \
-		HOLD_SLACK_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)
-	if [ $(ECO_RESULTS)/5_1_grt.odb -nt $(ECO_RESULTS)/5_2_route.odb ]; then $(MAKE) eco-route; fi
+	$(MAKE) $(addprefix eco-clock-,$(ECO_CLOCK_ROUNDS))
+	$(MAKE) eco-round-func
+	$(MAKE) eco-round-shift HOLD_SLACK_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)
 	$(MAKE) eco-vt
 	$(MAKE) eco-finish eco-report
+
+eco-clock-%:
+	rm -f $(ECO_RESULTS)/5_1_grt.odb
+	$(call eco_extract,$(ECO_OBJECTS)/eco_clock_$*.spef,clock_$*)
+	for corner in slow fast; do \
+		$(ECO_CLOCK_MEASURE) RUN_LOG_NAME_STEM=5_eco_clock_$*_measure_$$corner ECO_CORNER=$$corner \
+			ECO_SPEF=$(ECO_OBJECTS)/eco_clock_$*.spef ECO_CLOCK_TABLE=$(ECO_OBJECTS)/eco_clock_$*_$$corner.txt \
+			|| exit 1; \
+	done
+	previous=$$(($* - 1)); \
+	if [ $$previous -ge 1 ]; then \
+		options="--previous $(ECO_OBJECTS)/eco_clock_$$previous.plan $(ECO_OBJECTS)/eco_clock_$${previous}_slow.txt $(ECO_OBJECTS)/eco_clock_$${previous}_fast.txt"; \
+	else options=--pull; fi; \
+	python3 $(FLOW_ROOT)/flow/eco_clock_plan.py $(ECO_OBJECTS)/eco_clock_$*_slow.txt \
+		$(ECO_OBJECTS)/eco_clock_$*_fast.txt $(ECO_OBJECTS)/eco_clock_$*.plan $$options \
+		| tee $(ECO_BUILD)/logs/5_eco_clock_$*_plan.log
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_eco_clock_$* \
+		ECO_CLOCK_PLAN=$(ECO_OBJECTS)/eco_clock_$*.plan ECO_CLOCK_STAGE_CELL=$(ECO_CLOCK_STAGE_CELL)
+	if [ -f $(ECO_RESULTS)/5_1_grt.odb ]; then $(MAKE) eco-route ECO_ROUND=clock_$*; fi
+
+# A repair round of one mode
+eco-round-%:
+	rm -f $(ECO_RESULTS)/5_1_grt.odb
+	$(call eco_extract,$(ECO_OBJECTS)/eco_$*.spef,$*)
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco_$* ECO_MODE=$* \
+		ECO_SPEF=$(ECO_OBJECTS)/eco_$*.spef
+	if [ -f $(ECO_RESULTS)/5_1_grt.odb ]; then $(MAKE) eco-route ECO_ROUND=$*; fi
 
 # Swap the logic of paths that the last route left under the setup margin to SLVT, which needs no new route
 eco-vt:

@@ -364,6 +364,48 @@ register mean. The SRAMs' own leaf buffers hang on level-4 nets of the register
 tree, and the four point banks and the cell directory share one of them, so
 that net spans both the north and the south edge of the west half.
 
+Clock balance after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree hook balances the leaves on the tree builder's estimate, with every
+clock wire on M5, but the router puts 96% of the leaf nets on M2 and M3, so
+the routed leaves part again by up to 51 ps at the slow corner and 46 ps at the
+fast one (run ``signoff_route``, clock tree after routing). Balancing at the
+slow corner alone does not serve the fast one either: a buffer stage is about
+twice as slow at SS as at FF, a wire is not, so a branch that is wide from its
+wires keeps most of its width at FF where the bar is 16.9 ps. The ECO therefore
+balances the routed tree at both corners before it repairs timing, in rounds
+(``make eco``, ``ECO_CLOCK_ROUNDS``):
+
+#. The routed database is extracted in a session of its own, and the mean,
+   earliest and latest register latency of every leaf is read at each corner in
+   a session of its own (``flow/eco_clock_measure.tcl``), without derates, as
+   the own check reads them. The same sessions swap each leaf driver and each
+   SRAM chain's last buffer through BUFx4, BUFx6f, BUFx8, BUFx10 and BUFx12 and
+   read the latencies that each size gives; a swap keeps the net's extracted
+   parasitics, so these figures are exact.
+#. ``flow/eco_clock_plan.py`` chooses, for each leaf of each gated branch, a
+   driver size and up to four BUFx2 stages ahead of the driver, so that the
+   leaf means of the branch fall in an 8 ps window at the fast corner, with the
+   latest register at the slow corner held to 430 ps, 10 ps inside the
+   insertion bar. The window's place is chosen per branch for the smallest
+   share of the two branch bars. It then sets each SRAM chain's last buffer and
+   stages against the register mean that the plan gives, 20 ps ahead.
+#. A stage's delay is an estimate: the first round takes 9.5 ps at FF and
+   19 ps at SS, and each later round the median of what the previous round's
+   stages measured. In the first round, a leaf that no size brings within 6 ps
+   of its branch's 90th percentile is driven from a new BUFx12 on the net that
+   feeds its parent, halfway between the two ("pull"), and is left out of that
+   round's plan; a later round may pull up to four of a branch's latest leaves,
+   with the change that the previous pulls measured, only where its plan would
+   otherwise take more than 80% of a bar.
+#. ``flow/eco_clock.tcl`` applies the plan, legalizes the new and resized
+   cells with every other cell locked, and routes only the nets whose pins
+   changed; every other wire, the rest of the tree's included, stays as routed.
+
+The ungated part of ``clk`` and ``reg_clk`` are not changed; their offset and
+the insertion delay are read by the own check as before.
+
 Scan
 ~~~~
 
