@@ -205,10 +205,15 @@ against the frozen outline, the tree and the grid. These findings changed the fl
      - own clock check (``make check-clocks``), sign-off clocks. Run ``signoff_route`` passes sign-off
        clocks (slew 47.9 ps at TT, port skew 40.5 ps) once the ECO bypasses a far stage ahead of seven egress
        registers, and the own check's insertion and global skew at SS. Five branches (47.2 to 51.4 ps) and
-       the SRAM pins (22.9 ps late) still miss at SS on the routed tree, and six branches at FF; the tree
+       the SRAM pins (22.9 ps late) still missed at SS on the routed tree, and six branches at FF; the tree
        passed every slow-corner branch bar on its own estimate. The routed skew lies between leaves, whose
        nets route on M2 and M3 while the tree is estimated on M5 (``runs/signoff_route.rst``, clock tree
-       after routing). Open.
+       after routing). The ECO now balances the routed tree at both corners in three rounds, from each
+       leaf's routed latencies (plan, clocking section, clock balance after routing). Run
+       ``eco_clock_balance``: every bar of the own check passes on the final database, branches 10.5 to
+       30.5 ps at SS and 6.3 to 10.5 ps at FF, SRAM pins within 8.1 ps, with SIGNOFF PASS on the same
+       database. The check's sessions on the tree stage's database still miss (``signoff/pending``), and the
+       clean rebuild with this ECO has not been run. Closed on the routed tree.
    * - Scan ports unbuffered and long scan links too slow
      - 28 scan ports met logic directly, because the chains were stitched after the ports were buffered, and
        10 links exceeded 320 ps. 4,123 of 8,990 hold buffers sat on shift paths.
@@ -233,8 +238,10 @@ against the frozen outline, the tree and the grid. These findings changed the fl
        million markers and was stopped, so the ECO routes the repaired database afresh. Sign-off on its
        database: setup +10.0 ps, hold +5.8 ps, electrical passes. Run ``signoff_route``: setup +14.2 ps,
        hold +4.3 ps; routing, drc and lvs failed because the ECO's swap step wrote its database after
-       extracting it, which drops the router's patches (fixed, not yet signed off), the likely cause of the
-       exploding incremental routes too.
+       extracting it, which drops the router's patches (fixed), the likely cause of the exploding incremental
+       routes too. Run ``eco_clock_balance``: every ECO round reads the parasitics of an extraction session
+       and routes only its changed nets (four routes of 35 to 39 minutes, 0 markers at the end); sign-off on
+       its database passes, setup +2.6 ps, hold +8.1 ps.
    * - Detailed routing takes 2 h 10 min and 36 GB
      - The first pass of the router left 32,796 markers, 11,079 of them M2 end-of-line keep-outs and 7,024
        M2 rechecks in packed rows.

@@ -103,3 +103,61 @@ ECO time, from the stage times above: three clock rounds of about 9 minutes of s
 of routing each, the functional round's 8 minutes and 35 min 30 s, the shift and swap rounds' 9 minutes and
 11 minutes of fill, report and GDS, about 3 h 20 min in all, against about 1 h 25 min for the ECO of run
 ``signoff_route``.
+
+Result
+------
+
+Sign-off (``signoff run signoff/lewis_pcr.toml -D results=build/flow/eco/results --record``, 24 min):
+SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record.
+
+===============================  ==========================  ==========================
+figure                           run ``signoff_route``       this run
+===============================  ==========================  ==========================
+setup, func, SS                  +14.2 ps                    +2.6 ps
+hold, FF / TT / SS, both modes   +4.3 / +14.3 / +21.6 ps     +8.1 / +13.4 / +19.0 ps
+clock slew at registers, TT      47.9 ps                     51.3 ps (bar 60)
+port registers' clock, SS        40.5 ps                     23.9 ps (bar 44.4)
+static IR drop VDD / VSS         0.54% / 0.57%, 59.0 mW      0.55% / 0.68%, 59.1 mW
+wire length                      680,939 um                  681,597 um
+cell area                        14,554.6 um2                14,593.9 um2
+===============================  ==========================  ==========================
+
+The setup path at SS runs from ``u_scoring_unit.u_hypothesis.step[2]`` to
+``u_scoring_unit.u_hypothesis.candidate_translation[2]``; the hold path at FF from
+``u_feature_unit.source_descriptor_wdata[147]`` to ``u_source_descriptors.u_macro/wd_in[147]``.
+
+Own checks on the final database (``make -k own-checks own-checks-selftest scan-sim scan-sim-selftest
+xreset-sim`` with ``CHECK_ODB``, ``CHECK_SPEF`` and ``SCAN_NETLIST`` on ``build/flow/eco/results``): M7
+reservation (0 of 208 signal and 6,708 power M7 shapes on reserved tracks), overflow 0, SLVT 9.1% of 107,966
+cells, utilization 46.2%, matching cycles, scan flush of 16 chains, four-state reset, and every self-test
+pass. The clock check's final sessions first failed to start (ORD-0007), because the database was named by a
+path relative to the checkout and ORFS runs from its own folder; run again with absolute paths:
+
+==========================  ============================  ============================
+own clock check, final      slow (bar)                    fast (bar)
+==========================  ============================  ============================
+insertion, latest register  437.8 ps (440)                271.5 ps (440)
+global skew                 46.2 ps (89)                  38.3 ps (89)
+``u_egress_gate``           21.8 ps (44.4)                10.2 ps (16.9)
+``u_feature_gate``          22.3                          10.3
+``u_gather_gate``           30.5                          10.5
+``u_hypothesis_gate``       10.5                          6.3
+``u_ingress_gate``          25.2                          9.2
+``u_match_gate``            20.7                          9.2
+``u_scoring_gate``          25.9                          10.5
+SRAM pins, worst            8.1 ps (11.25)                8.1 ps (11.25)
+``reg_clk`` offset          -17.0 ps (44.4)               -7.2 ps (16.9)
+==========================  ============================  ============================
+
+Every rule passes at both corners. The insertion delay at SS is 2.2 ps inside its bar, set by the ungated
+part of ``clk`` (1,476 registers, 393.7 to 437.8 ps), which the balance does not change. The check's sessions
+on ``4_cts.odb`` still fail (insertion 466.5 ps at SS, six branches at FF), as before: that database is the
+tree stage's, on the tree builder's estimate, before the balance.
+
+``make handoff`` on the final database: every view check and self-test passes (abstract, both Liberty views
+with 0 arcs beyond 0.1 ps, the repeat check of two writes).
+
+Left open: ``make eco-only`` and ``make signoff`` were not run from end to end on a clean checkout with this
+ECO; the rebuild takes about 5 h 30 min. Setup slack at SS fell to +2.6 ps and was not investigated. Each
+incremental route still spends most of its 35 to 39 minutes in the router's first passes over the whole die.
+The layout picture is ``runs/eco_clock_balance.png``.

@@ -35,3 +35,8 @@ min 25 s, with three times the ECO's cells to place. Its timing and its sign-off
 
 Not yet done: the ECO reading its parasitics from a session of its own as committed code, and the incremental
 route as the ECO's default, each judged on a full ``make eco`` against sign-off.
+
+Since then, run ``eco_clock_balance`` made both the ECO's default: every round reads the parasitics of an
+extraction session and routes only the nets that it changed, four such routes in that run (35 to 39 minutes
+each, 0 markers at the end), judged by sign-off (SIGNOFF PASS, ``runs/eco_clock_balance.rst``).
+

@@ -8,46 +8,49 @@ and the best rigid pose out on a 128-bit AXI4-Stream output. It is one flat ASAP
 1.125 GHz core clock, a 250 MHz register port and nine SRAM macros, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout](runs/signoff_route.png)
+![Routed layout](runs/eco_clock_balance.png)
 
-The whole sign-off run on the ECO's final database of run `signoff_route` (flow of commit c1a7610, ECO of
-commit c9beef0, the swapped database routed again in full) ends in SIGNOFF PASS, both modes, every corner.
-The RTL and the outline are frozen (`runs/rtl_freeze.rst`).
+The whole sign-off run on the ECO's final database of run `eco_clock_balance` (the flow's routed database of
+run `signoff_route`, ECO of commit d17e721 with its three clock balance rounds) ends in SIGNOFF PASS, both
+modes, every corner, and every own check passes on that database, the clock tree's bars at both corners
+included (`runs/eco_clock_balance.rst`). The run's ECO steps were made one at a time with the committed
+scripts; `make signoff` from a clean checkout has not yet been run on this ECO. The RTL and the outline are
+frozen (`runs/rtl_freeze.rst`).
 
 **Release 1.0** is tag `v1.0`, commit d4198c1. A clean clone of it, with an empty home folder, rebuilt the
 whole level with `make signoff SIGNOFF_FLAGS=--release` (3 h 24 min on 8 threads) and then `make handoff`:
 the sign-off run with the release bars ended in SIGNOFF PASS, every figure of the table below came out equal,
-and the hand-off views and their checks passed (`runs/release_1_0.rst`). The own clock check still misses
-its branch and SRAM pin bars on the routed tree (`signoff/pending`), so `make signoff` ends with an error
-from that check alone.
+and the hand-off views and their checks passed (`runs/release_1_0.rst`). Its ECO had no clock balance, and
+the own clock check missed its branch and SRAM pin bars on its routed tree. The table below gives run
+`eco_clock_balance`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `signoff_route` |
+| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `eco_clock_balance` |
 | scoring time | at most 530,000 cycles | 468,798 cycles | same |
-| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `signoff_route` |
-| bit-exact results | every output equals the model | every bench run on RTL and both netlists | `signoff_route` |
+| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `eco_clock_balance` |
+| bit-exact results | every output equals the model | every bench run on RTL and both netlists | `eco_clock_balance` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | same |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | same, verification guide |
-| core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +14.2 ps (func, SS) | same |
-| hold, every corner | at least 0 | +4.3 ps (FF), +14.3 ps (TT), +21.6 ps (SS), both modes | same |
+| core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +2.6 ps (func, SS) | same |
+| hold, every corner | at least 0 | +8.1 ps (FF), +13.4 ps (TT), +19.0 ps (SS), both modes | same |
 | register clock | 4 ns, 120 ps setup uncertainty | inside the figures above | same |
-| clock slew at registers, TT | at most 60 ps | 47.9 ps worst of 13,117 clock pins | same |
-| port registers' clock | within 44.4 ps of the mean | 40.5 ps (SS), 0 of 276 over | same |
-| scan | 16 balanced chains | 16 chains of 818 to 819 flops, flushed in simulation | `make scan-sim` on the final netlist, `signoff_route` |
+| clock slew at registers, TT | at most 60 ps | 51.3 ps worst of 13,117 clock pins | same |
+| port registers' clock | within 44.4 ps of the mean | 23.9 ps (SS), 0 of 276 over | same |
+| scan | 16 balanced chains | 16 chains of 818 to 819 flops, flushed in simulation | `make scan-sim` on the final netlist, `eco_clock_balance` |
 | clock gating | one gate a unit | 7 gates, one a unit | RTL |
-| SLVT share | at most 35% of cells | 9.0% of 107,116 cells | `make check-vt`, `signoff_route` |
-| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `signoff_route`, `make check-utilization` |
-| M7 reservation | one track in three free of block metal | 0 of 173 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `signoff_route` |
-| global route with the reservation | zero overflow | 0 | `signoff_route` |
-| routing and DRC | no violation | router 0 after its last pass; the sign-off checker and the deck pass | same |
+| SLVT share | at most 35% of cells | 9.1% of 107,966 cells | `make check-vt`, `eco_clock_balance` |
+| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `eco_clock_balance`, `make check-utilization` |
+| M7 reservation | one track in three free of block metal | 0 of 208 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `eco_clock_balance` |
+| global route with the reservation | zero overflow | 0 | `signoff_route` (the flow's route, which the ECO keeps) |
+| routing and DRC | no violation | router 0 after its last pass; the sign-off checker and the deck pass | `eco_clock_balance` |
 | LVS, equivalence, crossings | pass | pass | same |
-| static IR drop | at most 3% per rail (block goal 2%) | 0.54% VDD, 0.57% VSS at 59.0 mW | same |
+| static IR drop | at most 3% per rail (block goal 2%) | 0.55% VDD, 0.68% VSS at 59.1 mW | same |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | pass | same |
-| clock tree | own bars (plan, clocking section) | insertion 436.2 ps and global skew 65.8 ps pass at SS; five branches (47.2 to 51.4 ps) and the SRAM pins (22.9 ps late) miss, and six branches at FF | `make check-clocks`, `signoff_route` |
-| size | about 100,000 cells (corrected plan) | 98,507 cells synthesized | `signoff_route` |
+| clock tree | own bars (plan, clocking section) | every bar passes on the routed tree: branches 10.5 to 30.5 ps (SS, bar 44.4) and 6.3 to 10.5 ps (FF, bar 16.9), insertion 437.8 ps (SS, bar 440), SRAM pins within 8.1 ps of target, `reg_clk` offset -17.0 / -7.2 ps; at the tree stage (estimate) insertion and six FF branches miss | `make check-clocks`, `eco_clock_balance` |
+| size | about 100,000 cells (corrected plan) | 98,507 cells synthesized | `eco_clock_balance` |
 
 Figures that rest on the SRAM macros' typical-only timing view, and the power and IR drop that include their
 stated powers, are estimates.
@@ -57,22 +60,27 @@ stated powers, are estimates.
 Closed: the specification, review table, reference model, the RTL at full size with L = 2 (frozen), the
 testbench, constraints for both modes, and the flow to GDS with the data-flow floorplan, the designed clock
 tree (SRAMs on chains of their own, gated branches and leaves balanced by buffer chains, wide leaf nets
-buffered), the M7 reservation, scan, power grid and the post-route ECO (timing repair, a bypass of far clock
-stages ahead of late leaves, and a swap to SLVT on paths that the last route left under the margin). Sign-off
+buffered), the M7 reservation, scan, power grid and the post-route ECO (three rounds that balance the routed
+clock tree at both corners, timing repair, a bypass of far clock stages ahead of late leaves, and a swap to
+SLVT on paths that the last route left under the margin; every round routes only the nets that it changed).
+Sign-off
 passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
 macros, grid, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and
 goals on the ECO's database.
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- The own clock check on the routed tree: five branch bars and the SRAM pin bar at the slow corner, six
-  branch bars and the SRAM pins at the fast corner. The skew lies between leaves, and the tree's estimate
-  compresses it (`runs/signoff_route.rst`, clock tree after routing).
-- Detailed routing takes about an hour and 40 GB on 8 threads, and `make eco` routes the whole database a
-  second time. The routes that kept the unchanged wires exploded (1.9 and 1.2 million markers) because the ECO
-  writes its database in the session that extracted it: a probe that read parasitics from a session of its
-  own routed 2,454 new buffers with 2,586 markers after the first pass (`runs/eco_incremental_probe.rst`).
-  The ECO does not do so yet.
+- `make signoff` from a clean checkout has not been run since the ECO gained its clock balance; run
+  `eco_clock_balance` made the ECO's steps one at a time (`runs/eco_clock_balance.rst`, how the run was made).
+- The own clock check on the tree stage's database (`4_cts.odb`, on the tree builder's estimate) misses
+  insertion (466.5 ps at SS) and six branch bars at FF; the routed tree passes every bar once the ECO has
+  balanced it (`signoff/pending`).
+- Setup slack at SS fell from +14.2 to +2.6 ps. Leaves that the balance moved later launch their paths later
+  (-19.4 ps on 69 endpoints before repair); the functional round repaired to +10.4 ps on its estimate before
+  its route, and the route left +2.6 ps, which the SLVT swap (31 cells) did not raise. Not investigated further.
+- Detailed routing takes about 45 minutes and 40 GB on 8 threads in the flow, and each of the ECO's four
+  routes (three clock rounds and the functional round) 35 to 39 minutes, most of it in the router's first
+  passes over the whole die, however few nets changed.
 - Three mutants survive in the sign-off runs (27 of 30 caught); none changes a port (`doc/verification.rst`).
 - The hypothesis unit's own gate is open in 98.9% of scoring cycles, so it saves little power.
 - Size: 98,507 cells against the corrected plan of 100,000. The grid gather, feature unit and scoring path
@@ -95,8 +103,8 @@ Icarus Verilog, KLayout and Python 3.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | lock, design, bench, coverage and mutants in `build/signoff/bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages under `build/flow/results` |
-| `make eco` | the post-route timing ECO of the routed database, to GDS under `build/flow/eco/results` (`eco-only` starts from an existing routed database) |
-| `make signoff` | the flow and its ECO to GDS from a clean checkout, the whole sign-off run on the ECO's database and every own check (about 4 hours on 8 threads, from the stage times of run `signoff_route`, two full detailed routes among them) |
+| `make eco` | the post-route ECO of the routed database (clock balance, timing repair, SLVT swap), to GDS under `build/flow/eco/results` (`eco-only` starts from an existing routed database) |
+| `make signoff` | the flow and its ECO to GDS from a clean checkout, the whole sign-off run on the ECO's database and every own check (about 5 h 30 min on 8 threads, from the stage times of runs `release_1_0` and `eco_clock_balance`: the flow's route and the ECO's four routes of changed nets) |
 | `make handoff` | from the database that `make signoff` built: GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff`, then the checks of the abstract and both Liberty views, the repeat check, and each one's self-test |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the sign-off tool's release bars |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
