@@ -44,7 +44,7 @@ SIGNOFF_FLAGS ?=
 signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS) $(SIGNOFF_FLAGS) --out $(OUT)/full || status=1; \
-	$(MAKE) -k own-checks own-checks-selftest scan-sim scan-sim-selftest xreset-sim $(ECO_CHECKS) || status=1; \
+	$(MAKE) -k own-checks own-checks-selftest scan-sim scan-sim-selftest xreset-sim report-clocks-cts $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 lock:

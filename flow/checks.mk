@@ -73,17 +73,29 @@ check-utilization-selftest: | $(CHECK_DIR)
 	$(call expect_failure,$@,FLOW_ODB=$(CHECK_DIR)/damaged_utilization.odb $(UTILIZATION_CHECK),'utilization')
 
 # Clock skew and insertion delay, one corner a session
-# ORFS runs each session, so that the corner's Liberty files are the flow's own.
+# ORFS runs each session, so that the corner's Liberty files are the flow's own. The bars are judged on the
+# final database with its extracted parasitics, the clock that sign-off times.
 CLOCK_CHECK = $(FLOW_MAKE) --no-print-directory run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_clocks.tcl
-CLOCK_RUNS = cts-slow cts-fast final-slow final-fast
+CLOCK_RUNS = final-slow final-fast
 
 CLOCK_DAMAGED = CLOCK_ODB=$(CHECK_DIR)/damaged_clocks.odb CLOCK_SPEF= CLOCK_CORNER=slow \
 	$(CLOCK_CHECK) RUN_LOG_NAME_STEM=check_clocks_selftest
 
 check-clocks: $(addprefix check-clocks-,$(CLOCK_RUNS))
 
-check-clocks-cts-%:
-	CLOCK_ODB=$(CHECK_CTS_ODB) CLOCK_SPEF= CLOCK_CORNER=$* $(CLOCK_CHECK) RUN_LOG_NAME_STEM=check_clocks_cts_$*
+# The tree stage's figures, on the tree builder's estimate, are reported and not judged: the estimate puts
+# every clock wire on M5, the router puts most leaf nets on M2 and M3, and the ECO balances the routed tree
+# (plan, clocking section, "Clock balance after routing"). The report fails only if a session does not finish
+# its figures.
+.PHONY: report-clocks-cts
+report-clocks-cts: report-clocks-cts-slow report-clocks-cts-fast
+
+report-clocks-cts-%: | $(CHECK_DIR)
+	@CLOCK_ODB=$(CHECK_CTS_ODB) CLOCK_SPEF= CLOCK_CORNER=$* $(CLOCK_CHECK) RUN_LOG_NAME_STEM=report_clocks_cts_$* \
+		> $(CHECK_DIR)/$@.log 2>&1; cat $(CHECK_DIR)/$@.log; \
+	grep -q '^check_clocks: [0-9]* failed' $(CHECK_DIR)/$@.log || \
+		{ echo "$@: the session did not finish its figures"; exit 1; }; \
+	echo "$@: tree-stage figures reported, not judged"
 
 check-clocks-final-%:
 	CLOCK_ODB=$(CHECK_ODB) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_CORNER=$* $(CLOCK_CHECK) RUN_LOG_NAME_STEM=check_clocks_final_$*

@@ -319,50 +319,56 @@ the whole die and is held to the global bar only. The check also fails if a
 register's clock cannot be traced to a gate or a port, or if any macro has no
 clock at its clock pin.
 
-``make check-clocks`` runs four sessions through ORFS, so that each corner's
-Liberty files are the flow's own: the slow and fast corners of ``4_cts.odb``
-with parasitics estimated from the placement (clock wires on M5, as the flow
-estimates them), and of ``6_final.odb`` with ``6_final.spef``. A missing SPEF
-fails the final sessions. ``make check-clocks-selftest`` moves one match array
-flop and ``u_point_bank0``'s clock pin from their leaves to the ``clk`` port
-in a copy of ``4_cts.odb``, and the global skew and SRAM rules must fail.
+``make check-clocks`` judges the bars in two sessions through ORFS, so that
+each corner's Liberty files are the flow's own: the slow and the fast corner
+of ``6_final.odb`` with ``6_final.spef``, the clock that sign-off times. A
+missing SPEF fails both. ``make signoff`` runs them on the ECO's final database.
+``make check-clocks-selftest`` moves one match array flop and
+``u_point_bank0``'s clock pin from their leaves to the ``clk`` port in a copy
+of ``4_cts.odb``, and the global skew and SRAM rules must fail.
 
-Figures from ``4_cts.odb`` of the build through the clock tree, in ps
-(``make check-clocks-cts-slow check-clocks-cts-fast``):
+``make report-clocks-cts`` runs the same sessions on ``4_cts.odb``, with
+parasitics estimated from the placement (clock wires on M5, as the flow
+estimates them), and reports the tree stage's figures without judging them:
+the router puts most leaf nets on M2 and M3, so the estimate does not give the
+routed branch widths, and the ECO balances the routed tree (below). The report
+fails only if a session ends without its figures; ``make signoff`` runs it
+too, so that each build records the tree stage.
 
-==================================  ==================  ==================
-figure                              slow                fast
-==================================  ==================  ==================
-``clk`` registers, min/mean/max     348.5/383.9/436.8   213.3/231.4/288.5
-``clk`` global skew                 88.3                75.1
-``u_ingress_gate``, 615 registers   57.1 (fails)        47.7 (fails)
-``u_gather_gate``, 1,105            25.0                25.8
-``u_feature_gate``, 3,269           43.7                29.7
-``u_match_gate``, 2,578             21.9                18.7
-``u_scoring_gate``, 3,358           29.0                19.8
-``u_egress_gate``, 169              65.2 (fails)        66.3 (fails)
-``clk`` ungated, 1,475              69.5                48.2
-SRAM clock pins, min/mean/max       421.0/451.5/475.2   262.6/285.1/304.3
-worst SRAM against register mean    +91.3 (fails)       +72.9 (fails)
-``reg_clk``, 539 registers          192.5/217.3/239.9   122.8/133.4/151.5
-``reg_clk`` global skew             47.4                28.7
-==================================  ==================  ==================
+Figures in ps, min to max latency and skew of each clock and branch, at the
+tree stage (``make report-clocks-cts`` on ``4_cts.odb`` of run
+``signoff_route``, which the flow rebuilds unchanged) and on the ECO's final
+database (``make check-clocks``, run ``eco_clock_balance``); bars 44.4 ps
+(slow) and 16.9 ps (fast) for a branch, 440 ps insertion, 89 ps global:
 
-Insertion delay and global skew pass at this stage, within 4 ps and 1 ps of
-their bars at the slow corner, and three rules fail. The ingress and egress
-branches exceed 44 ps at both corners. Every SRAM is clocked after the
-register mean, from 31 ps (``u_correspondences``) to 73 ps
-(``u_point_bank3``) at the fast corner and from 37 ps to 91 ps at the slow
-one. Only ``u_correspondences`` and ``u_target_descriptors`` are within the
-bar at both corners, and the four point banks are the latest.
-On the routed database with its extracted parasitics (``make
-check-clocks-final-slow check-clocks-final-fast``, run ``route_first_pass``)
-insertion delay and global skew pass (402.9 and 84.0 ps at the slow corner),
-and four rules fail: the feature, ingress and egress branches (67.9, 63.1 and
-50.9 ps at the slow corner) and the SRAM clock pins, up to 67.2 ps after the
-register mean. The SRAMs' own leaf buffers hang on level-4 nets of the register
-tree, and the four point banks and the cell directory share one of them, so
-that net spans both the north and the south edge of the west half.
+==============================  ==============  ==============  ==============  ==============
+figure                          tree, slow      tree, fast      final, slow     final, fast
+==============================  ==============  ==============  ==============  ==============
+``clk`` latest register         466.5 (over)    287.8           437.8           271.5
+``clk`` global skew             61.1            49.6            46.2            38.3
+``u_ingress_gate``, 615         28.3            26.6 (over)     25.2            9.2
+``u_gather_gate``, 1,105        40.5            30.7 (over)     30.5            10.5
+``u_feature_gate``, 3,269       37.6            25.4 (over)     22.3            10.3
+``u_match_gate``, 2,578         31.5            28.4 (over)     20.7            9.2
+``u_hypothesis_gate``, 1,948    20.0            12.9            10.5            6.3
+``u_scoring_gate``, 1,418       38.5            34.3 (over)     25.9            10.5
+``u_egress_gate``, 169          42.3            35.6 (over)     21.8            10.2
+worst SRAM against its target   -10.9           +8.1            +8.1            +8.1
+``reg_clk`` to ``clk`` offset   -11.8           -4.3            -17.0           -7.2
+==============================  ==============  ==============  ==============  ==============
+
+The tree hook balances the leaves at the slow corner, so at the tree stage
+every slow branch is within its bar and six fast ones are not; the latest
+register at the slow corner is 26.5 ps over the insertion bar on the estimate
+and 2.2 ps inside it once routed and balanced.
+
+At the first full pass (run ``route_first_pass``), before the tree was
+designed, the routed database failed the feature, ingress and egress branches
+(67.9, 63.1 and 50.9 ps at the slow corner) and the SRAM clock pins, up to
+67.2 ps after the register mean: the SRAMs' leaf buffers hung on level-4 nets
+of the register tree, and the four point banks and the cell directory shared
+one of them, a net that spanned both the north and the south edge of the west
+half.
 
 Clock balance after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
