@@ -35,10 +35,12 @@ sdc = ["constraints/shift.sdc"]
 
 # resets at the minimum length from random flop, memory and variable values, both together and each alone with
 # the other domain unreset, then both at offsets across each other's recovery, and the crossings at another
-# phase of reg_clk
+# phase of reg_clk, then three runs with registrations back to back
+# The checks bound into the clock gate cells and SRAM wrappers reach inside the design, which the design's own
+# bench may not do, so they stand here. gatesim runs only the design's bench.
 [[extra_bench]]
 top = "lewis_pcr_tb"
-files = ["tb/lewis_pcr_tb.sv"]
+files = ["tb/lewis_pcr_tb.sv", "tb/internal_checks.sv"]
 inc = ["tb"]
 plusargs = [
   "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5",
@@ -47,7 +49,10 @@ plusargs = [
   "+test=reset_start +first=core +verilator+rand+reset+2 +verilator+seed+5",
   "+test=reset_start +first=register +verilator+rand+reset+2 +verilator+seed+8",
   "+test=reset_overlap",
-  "+test=reset_minimum +seed=58"
+  "+test=reset_minimum +seed=58",
+  "+test=registers",
+  "+test=few_targets",
+  "+test=backpressure"
 ]
 
 # scan, added by the flow after synthesis
