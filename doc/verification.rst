@@ -7,7 +7,8 @@ specification and the interface specification, not from the RTL. Every
 expected output beat and result register comes from the reference model
 through test cases that ``tests/gen_cases.py`` writes into ``tests/cases/``.
 The bench instantiates the design once as ``dut``, overrides no parameter and
-reads no internal signal.
+reads no internal signal. The few checks inside the design stand in a file of
+their own that only the extra bench compiles (section Internal checks).
 
 Testbench
 ---------
@@ -251,15 +252,63 @@ every assertion is held off by ``disable iff`` while the core reset is asserted.
      - A beat is accepted at the reset edge and framing is lost.
 
 The design description lists twelve runs, its maximum, so the sign-off
-configuration adds seven more as an extra bench, which counts for coverage and
-mutants but not for the bench check. They are ``reset_start`` three times with
-both resets and once with each ``+first``, ``reset_overlap``, and
-``reset_minimum`` with ``+seed=58``. The ``reset_start`` runs take
-``+verilator+rand+reset+2`` and a seed (5, 8 and 14, then 5 and 8), so that
+configuration adds ten more as an extra bench, which counts for coverage and
+mutants but not for the bench check, and for neither at a release. They are
+``reset_start`` three times with both resets and once with each ``+first``,
+``reset_overlap``, ``reset_minimum`` with ``+seed=58``, and ``registers``,
+``few_targets`` and ``backpressure`` again, which give the internal checks
+registrations back to back, with early abort off and on. The ``reset_start``
+runs take ``+verilator+rand+reset+2`` and a seed (5, 8 and 14, then 5 and 8), so that
 every flop, memory word and uninitialized bench variable starts from random
 values. Because ``reg_clk`` is 4.5 ``clk`` periods, each run sees its edges at
 only two phases against ``clk``, and the second ``reset_minimum`` puts them half
 way between the two of the first.
+
+Internal checks
+---------------
+
+The extra bench also compiles ``tb/internal_checks.sv``, which binds two
+checkers into the design. They cannot stand in ``tb/lewis_pcr_tb.sv``, because
+the sign-off design check rejects a ``bind`` or a reference through ``dut`` in
+the design's bench, and the gate-level runs take that bench on netlists in
+which the RTL hierarchy is gone. Both are immediate assertions, so the bench's
+``$assertoff`` holds them off until the power-on reset, as it does the RTL's
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Check
+     - Bound into
+     - Rule
+   * - hypothesis clock gate
+     - every ``ICGx1_ASAP7_75t_R``, judged in ``u_hypothesis_gate``
+     - At each falling edge of ``clk``, ``ENA`` of ``u_hypothesis_gate`` is 1
+       only if ``ENA`` of ``u_scoring_gate`` is 1.
+   * - SRAM read data
+     - every instance of ``sram_256x32``, ``sram_256x64``, ``sram_256x128``
+       and ``sram_256x256``
+     - ``rdata`` changes only at the second ``clk`` edge after an edge with
+       ``ce`` at 1 and ``we`` at 0.
+
+The first rule comes from the specification, section Clock gating. The
+hypothesis unit's gate is a gate inside the scoring phase, the unit has
+nothing to do in the other phases, and reset forces both enables to 1
+together. The second comes from section Memory words, where a read takes two
+cycles from request to data and the flop beside the macro registers the data,
+so a write leaves the last read data in place.
+
+The mutant check simulates the design flattened into one module with its nets
+renamed, in which only the macro and cell instances keep their names. The
+checkers are therefore bound by module. The clock gate checker is bound into
+every gate cell and finds its two gates by a part of the instance name. The
+SRAM wrappers do not exist in that netlist, so the read data check runs on the
+RTL only.
+
+Each check was seen to fail on its mutant (see Mutants). The clock gate check
+fails the extra bench in the mutant check itself. The read data check fails
+on a copy of the RTL with the mutant written into ``u_correspondences`` alone.
 
 Reset tests
 -----------
@@ -343,7 +392,8 @@ then build the bench and run each test from the project root:
    build/bench/obj/tb +test=workload +period_ns=0.88889
 
 The build takes about a minute and all twelve runs about 30 s, depending on
-the load of the machine.
+the load of the machine. To build the extra bench, add
+``tb/internal_checks.sv`` after ``tb/lewis_pcr_tb.sv``.
 
 Results
 -------
@@ -355,7 +405,7 @@ tool with
 
    signoff run signoff/lewis_pcr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
-once each with the default seed. The runs take 29.0 s together
+once each with the default seed. The runs take 20.5 s together
 (``rtl_simulation_s`` in its report), against the tool's limit of 40 s. The
 times below are the simulator's own and vary by about a quarter with the load
 of the machine. The ``backpressure`` run also passes with ``+seed=1`` to
@@ -364,33 +414,42 @@ of the machine. The ``backpressure`` run also passes with ``+seed=1`` to
 ==================  =========  ==================================================
 run                 time       result
 ==================  =========  ==================================================
-``workload``        10.6 s     pass, 770,972 registration and 468,798 scoring
+``workload``        4.6 s      pass, 770,972 registration and 468,798 scoring
                                cycles
-``early_abort``     8.5 s      pass, 764,950 registration and 462,776 scoring
+``early_abort``     7.8 s      pass, 764,950 registration and 462,776 scoring
                                cycles
-``backpressure``    1.8 s      pass
+``backpressure``    1.2 s      pass
 ``registers``       0.2 s      pass
-``errors``          1.0 s      pass
-``clustered``       1.7 s      pass
-``few_targets``     1.4 s      pass
-``reset_core``      0.4 s      pass
+``errors``          1.3 s      pass
+``clustered``       0.9 s      pass
+``few_targets``     1.1 s      pass
+``reset_core``      0.2 s      pass
 ``reset_register``  0.3 s      pass
-``reset_minimum``   1.9 s      pass
-``reset_random``    0.4 s      pass
-``reset_transfer``  1.1 s      pass
+``reset_minimum``   1.8 s      pass
+``reset_random``    0.3 s      pass
+``reset_transfer``  0.8 s      pass
 ==================  =========  ==================================================
 
-The extra runs pass in the mutant check's run without a mutant. On their own
-they take 0.1 s for each ``reset_start``, 0.6 s for ``reset_overlap`` and
-2.2 s for the second ``reset_minimum``.
+The ten extra runs, with the internal checks, pass in the coverage check and
+in the mutant check's runs without a mutant. In the coverage check's build they
+take 4.8 s together: 0.1 s for each ``reset_start``, 0.5 s for
+``reset_overlap``, 1.7 s for the second ``reset_minimum``, 0.2 s for
+``registers``, 0.7 s for ``few_targets`` and 1.2 s for ``backpressure``. All 22
+runs therefore take about 25 s on the RTL.
 
-The whole command takes 16 min 40 s on 4 cores, of which the mutants take
-997 s, coverage 159 s and the bench, with its build, 156 s. Before the reset
-tests were added it took 14 min 33 s on a busier machine, with 870 s of
-mutants, so the tests add about two minutes to CI, nearly all in the mutant
-check. The gate-level runs of this bench (sign-off gatesim, on the synthesized
+The whole command takes 9 min 3 s on 4 cores, of which the mutants take
+541 s, coverage 97 s and the bench, with its build, 93 s. An earlier run of
+the same command, before the internal checks, took 16 min 40 s with 997 s of
+mutants. The gate-level runs of this bench (sign-off gatesim, on the synthesized
 and the final netlist from three random starts and from all ones) pass 24 of
-24 in run ``route_first_pass``.
+24 in run ``route_first_pass``. They take the design's bench alone, without
+the internal checks, and pass 24 of 24 again on the ECO's netlists with
+
+.. code-block:: sh
+
+   signoff run signoff/lewis_pcr.toml --only gatesim -D results=build/flow/eco/results -j 4 --out build/signoff/gatesim
+
+which takes 928 s.
 
 The reset tests were each seen to fail on a copy of the RTL damaged under
 ``build/damaged/``. Without the reset term in the egress gate's enable
@@ -483,37 +542,34 @@ Mutants
 -------
 
 The sign-off tool's mutant check inverts or sticks one bit of the RTL as Yosys
-reads it and runs the twelve runs and the seven extra runs on each mutant. The
-figures below come from one run of
+reads it, flattens the design into one module, and runs the twelve runs and
+the ten extra runs on each mutant. The figures below come from one run of
 
 .. code-block:: sh
 
    signoff run signoff/lewis_pcr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
-on the bench with the reset tests of this guide, on an otherwise quiet
-machine. The check catches 26 of the 30 mutants drawn over all modules
-(86.7 %, against a bar of 26 of 30) and all 20 drawn in control logic. Two
-more were proved equivalent, and two were set aside by the tool's rule (an
-address bit of ``u_point_bank3`` and a clock gate's test enable) and drawn
-again. The same command on the bench before the reset tests gave the same
-draw and the same verdicts. The four survivors below change nothing that any
-port can show, so they stay survivors and have no test of their own. Each
-was run against every run of both benches by the check itself, the reset
-runs included, which reset each domain alone and both together in every
-cycle of the two crossings, from random values and at any offset, and start
-a run in the first cycle after each reset.
+on the bench of this guide, with the internal checks, on an otherwise quiet
+machine. The check catches 28 of the 30 mutants drawn over all modules
+(93.3 %, against a bar of 85 %) and all 20 drawn in control logic. Two more
+were proved equivalent, and three were set aside by the tool's rule and drawn
+again (the memory owner select, an address bit of ``u_point_bank3`` and a
+clock gate's test enable). The design's own bench alone catches 27 of the 30
+(90.0 %), and that is the figure that binds at a release, where the extra
+bench does not count. No port shows the three mutants that the design's own
+bench leaves, so no test through the ports can catch them.
 
-The whole sign-off runs of run ``signoff_route`` and of release 1.0 (``runs/release_1_0.rst``) drew the same
-30 mutants and caught 27 of them, with 20 of 20 in control logic. Mutant 25 (``core_crossing.sv`` line
-108, ``idle`` inverted) failed a run in the first and hung the bench in the second; the tool counts both as
-caught. Two were proved equivalent
-and three were set aside by the tool's rule and drawn again, the memory owner select among them. Their three
-survivors are the translation step, the correspondence read hold and the hypothesis clock gate of the table
+The whole sign-off runs of run ``signoff_route`` and of release 1.0 drew the
+same 30 mutants, before the internal checks, and caught 27 of them, with 20 of
+20 in control logic. Mutant 25 (``core_crossing.sv`` line 108, ``idle``
+inverted) failed a run in the first and hung the bench in the second, and the
+tool counts both as caught. Their three survivors were the translation step,
+the correspondence read hold and the hypothesis clock gate of the table
 below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 40 30 30
 
    * - Mutant
      - Effect
@@ -524,16 +580,17 @@ below.
    * - ``sequencer.sv`` line 76, ``next_phase == SCORING`` stuck at 1 in the memory owner flops
      - The scoring unit drives the pins of the target descriptor and correspondence macros
        outside the load, match and scoring phases.
-     - Survivor, no port can show it
+     - Set aside by the tool's rule and drawn again.
    * - ``hypothesis_unit.sv`` line 189, ``step <= 5'd8`` read as ``step <= 5'd9``
-     - The translation operand select changes in step 9.
-     - Survivor, no port can show it
+     - The translation operand select changes in step 9, whose product is never used.
+     - Equivalent, and left a survivor because the tool's proof does not finish.
    * - ``sram_256x128.sv`` line 26, ``we`` stuck at 0 in ``~we`` in ``u_correspondences``
      - The correspondence read data changes after a write.
-     - Survivor, no port can show it
+     - Caught on the RTL by the SRAM read data check. A survivor in the mutant check, which
+       has no wrapper to bind to.
    * - ``scoring_unit.sv`` line 46, the take flop stuck at 1 in ``hypothesis_wake``
      - The hypothesis unit's clock gate is always open.
-     - Survivor, no port can show it (power only)
+     - Caught by the hypothesis clock gate check in the extra bench.
 
 Residual rounding
 ~~~~~~~~~~~~~~~~~
@@ -578,6 +635,15 @@ state that does use one adds only products whose operands it selected itself.
 The result is therefore the same for any input. A copy of the RTL with the
 mutant passes all twelve runs.
 
+The multiplier is a plain pipeline (operand flops, a carry-save flop and the
+final sum), so the unused product leaves no state behind. Apart from that
+product, the mutant changes only the operand flops in step 9, where
+``candidate_rotation`` is indexed one past its ninth term. A check on those
+flops would only restate the select's limit of 8, so the mutant has no check
+and stays in the table as a survivor. ABC's sequential equivalence check of
+the hypothesis unit alone against the mutant (``dprove``, as the tool runs it)
+was also left undecided after four minutes, at a search depth of six cycles.
+
 Memory owner select
 ~~~~~~~~~~~~~~~~~~~
 
@@ -591,7 +657,7 @@ only when its own ``correspondence_ce`` is 0, the hypothesis unit has then
 finished and reads only in its read state, and both are cleared by the core
 reset. What changes is therefore the address and write data of macros that
 are not enabled. The tool sets such a mutant aside by rule when its analysis
-finishes, which it did not in this run.
+finishes, which it did in this run.
 
 Hypothesis clock gate
 ~~~~~~~~~~~~~~~~~~~~~
@@ -605,8 +671,18 @@ candidate nor its memory request. It only moves the multiplier's operand and
 product flops and lets a triad solve left running by a rejected last draw
 finish. Every state that uses a product adds only products whose operands it
 selected itself, and the next draw restarts the triad in any case. The
-unit's outputs are therefore the same at every edge, and only the power of
-the unit's clock differs, which no port shows.
+unit's outputs are therefore the same at every edge, and no port shows the
+mutant.
+
+The gate is then open outside the scoring phase, though, which the
+specification rules out, and the hypothesis clock gate check fails about 3 ns
+after the power-on reset is released. In the mutant check it fails the
+shortest extra run, ``reset_start`` with ``+verilator+seed+8``:
+
+.. code-block:: text
+
+   [27000] %Error: internal_checks.sv:39: Assertion failed in lewis_pcr_tb.dut.u_hypothesis_gate.u_icg.u_gate_check:
+   hypothesis clock gate open outside the scoring phase
 
 Correspondence read hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,6 +695,34 @@ scoring pipeline both take read data only in the second cycle after their own
 read, as the memory ports are specified, and no unit reads the held value after
 a write. No port can show the change. A copy of the RTL with the mutant passes
 all twelve runs.
+
+The wrapper's own port does show it, and the SRAM read data check catches it
+on the RTL. You make a copy with the mutant in ``u_correspondences`` alone,
+build the extra bench on ``build/damaged/rtl/*.sv`` as in Running the bench,
+and run ``registers``:
+
+.. code-block:: sh
+
+   rm -rf build/damaged && mkdir -p build/damaged && cp -r rtl build/damaged/
+   cd build/damaged/rtl
+   sed -i "s/^module sram_256x128 (/module sram_256x128 #(parameter bit READ_ON_WRITE = 1'b0) (/" sram_256x128.sv
+   sed -i 's/read_issued <= ce \& ~we;/read_issued <= ce \& ~(we \&\& !READ_ON_WRITE);/' sram_256x128.sv
+   sed -i "s/sram_256x128 u_correspondences (/sram_256x128 #(.READ_ON_WRITE(1'b1)) u_correspondences (/" lewis_pcr.sv
+   cd ../../..
+
+The first registration passes, because its build writes over words that still
+hold their start value of 0, as the read data does. The run fails in the
+second registration, whose build writes over the first one's correspondences:
+
+.. code-block:: text
+
+   [5362000] %Error: internal_checks.sv:62: Assertion failed in lewis_pcr_tb.dut.u_correspondences.u_read_check:
+   read data changed with no read two edges before
+
+``registers``, ``few_targets``, ``backpressure`` and ``reset_core`` all fail
+this way on the copy. The mutant check still counts the mutant as a survivor.
+In its flat netlist the wrapper's read data flop has no name and nothing binds
+to it, and no port or macro pin shows the change.
 
 Own checks
 ----------
