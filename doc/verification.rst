@@ -405,7 +405,7 @@ tool with
 
    signoff run signoff/lewis_pcr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
-once each with the default seed. The runs take 20.5 s together
+once each with the default seed. The runs take 16.3 s together
 (``rtl_simulation_s`` in its report), against the tool's limit of 40 s. The
 times below are the simulator's own and vary by about a quarter with the load
 of the machine. The ``backpressure`` run also passes with ``+seed=1`` to
@@ -414,31 +414,31 @@ of the machine. The ``backpressure`` run also passes with ``+seed=1`` to
 ==================  =========  ==================================================
 run                 time       result
 ==================  =========  ==================================================
-``workload``        4.6 s      pass, 770,972 registration and 468,798 scoring
+``workload``        5.2 s      pass, 770,972 registration and 468,798 scoring
                                cycles
-``early_abort``     7.8 s      pass, 764,950 registration and 462,776 scoring
+``early_abort``     4.5 s      pass, 764,950 registration and 462,776 scoring
                                cycles
-``backpressure``    1.2 s      pass
-``registers``       0.2 s      pass
-``errors``          1.3 s      pass
-``clustered``       0.9 s      pass
-``few_targets``     1.1 s      pass
+``backpressure``    0.8 s      pass
+``registers``       0.1 s      pass
+``errors``          0.8 s      pass
+``clustered``       1.1 s      pass
+``few_targets``     1.0 s      pass
 ``reset_core``      0.2 s      pass
-``reset_register``  0.3 s      pass
-``reset_minimum``   1.8 s      pass
+``reset_register``  0.2 s      pass
+``reset_minimum``   1.4 s      pass
 ``reset_random``    0.3 s      pass
-``reset_transfer``  0.8 s      pass
+``reset_transfer``  0.7 s      pass
 ==================  =========  ==================================================
 
 The ten extra runs, with the internal checks, pass in the coverage check and
 in the mutant check's runs without a mutant. In the coverage check's build they
-take 4.8 s together: 0.1 s for each ``reset_start``, 0.5 s for
-``reset_overlap``, 1.7 s for the second ``reset_minimum``, 0.2 s for
-``registers``, 0.7 s for ``few_targets`` and 1.2 s for ``backpressure``. All 22
-runs therefore take about 25 s on the RTL.
+take 4.5 s together: 0.1 s or less for each ``reset_start``, 0.5 s for
+``reset_overlap``, 1.1 s for the second ``reset_minimum``, 0.2 s for
+``registers``, 0.8 s for ``few_targets`` and 1.5 s for ``backpressure``. All 22
+runs therefore take about 21 s on the RTL.
 
-The whole command takes 9 min 3 s on 4 cores, of which the mutants take
-541 s, coverage 97 s and the bench, with its build, 93 s. An earlier run of
+The whole command takes 8 min 50 s on 4 cores, of which the mutants take
+528 s, coverage 82 s and the bench, with its build, 54 s. An earlier run of
 the same command, before the internal checks, took 16 min 40 s with 997 s of
 mutants. The gate-level runs of this bench (sign-off gatesim, on the synthesized
 and the final netlist from three random starts and from all ones) pass 24 of
@@ -677,7 +677,7 @@ mutant.
 The gate is then open outside the scoring phase, though, which the
 specification rules out, and the hypothesis clock gate check fails about 3 ns
 after the power-on reset is released. In the mutant check it fails the
-shortest extra run, ``reset_start`` with ``+verilator+seed+8``:
+shortest extra run, ``reset_start`` with ``+verilator+seed+5``:
 
 .. code-block:: text
 
