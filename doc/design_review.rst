@@ -214,7 +214,9 @@ against the frozen outline, the tree and the grid. These findings changed the fl
        30.5 ps at SS and 6.3 to 10.5 ps at FF, SRAM pins within 8.1 ps, with SIGNOFF PASS on the same
        database. The tree stage's figures, on the tree builder's estimate, are reported and not judged
        (``make report-clocks-cts``: insertion 466.5 ps at SS and six FF branches over their bars there),
-       because the bars are set for the routed clock that sign-off times. Closed on the routed tree.
+       because the bars are set for the routed clock that sign-off times. ``make signoff`` on a clean clone
+       rebuilt the same final database and passed every bar again (run ``signoff_rebuild``). Closed on the
+       routed tree.
    * - Scan ports unbuffered and long scan links too slow
      - 28 scan ports met logic directly, because the chains were stitched after the ports were buffered, and
        10 links exceeded 320 ps. 4,123 of 8,990 hold buffers sat on shift paths.
@@ -242,7 +244,8 @@ against the frozen outline, the tree and the grid. These findings changed the fl
        extracting it, which drops the router's patches (fixed), the likely cause of the exploding incremental
        routes too. Run ``eco_clock_balance``: every ECO round reads the parasitics of an extraction session
        and routes only its changed nets (four routes of 35 to 39 minutes, 0 markers at the end); sign-off on
-       its database passes, setup +2.6 ps, hold +8.1 ps.
+       its database passes, setup +2.6 ps, hold +8.1 ps. Run ``signoff_rebuild``: ``make signoff`` on a clean
+       clone repeats it exactly at 8 threads, each round's plan and markers and the final database equal.
    * - Detailed routing takes 2 h 10 min and 36 GB
      - The first pass of the router left 32,796 markers, 11,079 of them M2 end-of-line keep-outs and 7,024
        M2 rechecks in packed rows.

@@ -13,8 +13,9 @@ project's own Tcl hooks.
 The whole sign-off run on the ECO's final database of run `eco_clock_balance` (the flow's routed database of
 run `signoff_route`, ECO of commit d17e721 with its three clock balance rounds) ends in SIGNOFF PASS, both
 modes, every corner, and every own check passes on that database, the clock tree's bars at both corners
-included (`runs/eco_clock_balance.rst`). The run's ECO steps were made one at a time with the committed
-scripts; `make signoff` from a clean checkout has not yet been run on this ECO. The RTL and the outline are
+included (`runs/eco_clock_balance.rst`). `make signoff` on a clean clone of commit 4372bc7, with an empty home
+folder, rebuilt that database byte for byte in 5 h 31 min on 8 threads and exited 0: SIGNOFF PASS, every own
+check and self-test passing (run `signoff_rebuild`, `runs/signoff_rebuild.rst`). The RTL and the outline are
 frozen (`runs/rtl_freeze.rst`).
 
 **Release 1.0** is tag `v1.0`, commit d4198c1. A clean clone of it, with an empty home folder, rebuilt the
@@ -33,7 +34,7 @@ the own clock check missed its branch and SRAM pin bars on its routed tree. The 
 | matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `eco_clock_balance` |
 | bit-exact results | every output equals the model | every bench run on RTL and both netlists | `eco_clock_balance` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | same |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | same, verification guide |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 (28 of 30 with the extra bench's internal checks) | same; verification guide, mutants |
 | core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +2.6 ps (func, SS) | same |
 | hold, every corner | at least 0 | +8.1 ps (FF), +13.4 ps (TT), +19.0 ps (SS), both modes | same |
 | register clock | 4 ns, 120 ps setup uncertainty | inside the figures above | same |
@@ -70,19 +71,24 @@ goals on the ECO's database.
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- `make signoff` from a clean checkout has not been run since the ECO gained its clock balance; run
-  `eco_clock_balance` made the ECO's steps one at a time (`runs/eco_clock_balance.rst`, how the run was made).
 - The own clock bars are judged on the final database only. On the tree stage's database (`4_cts.odb`, on
   the tree builder's estimate, which puts every clock wire on M5) insertion is 466.5 ps at SS and six branches
   are over their bar at FF; `make report-clocks-cts` reports these figures without judging them, and the
   routed tree passes every bar once the ECO has balanced it (plan, clocking section).
 - Setup slack at SS fell from +14.2 to +2.6 ps. Leaves that the balance moved later launch their paths later
   (-19.4 ps on 69 endpoints before repair); the functional round repaired to +10.4 ps on its estimate before
-  its route, and the route left +2.6 ps, which the SLVT swap (31 cells) did not raise. Not investigated further.
+  its route, and the route left +2.6 ps, which the SLVT swap (31 cells) did not raise. On the worst path
+  (`u_hypothesis.step[2]` to `candidate_translation[2]`) the launching leaf sits behind a BUFx2 balance stage
+  and the capturing leaf is an early one of the same branch, so the derated clock paths cost 59.5 ps, of which
+  the reconvergence credit returns 38.7 ps. Not changed.
 - Detailed routing takes about 45 minutes and 40 GB on 8 threads in the flow, and each of the ECO's four
   routes (three clock rounds and the functional round) 35 to 39 minutes, most of it in the router's first
   passes over the whole die, however few nets changed.
-- Three mutants survive in the sign-off runs (27 of 30 caught); none changes a port (`doc/verification.rst`).
+- Three mutants survive in the sign-off runs of the design's own bench (27 of 30 caught); none changes a port.
+  The internal checks that the extra bench binds into the clock gates and SRAM wrappers catch the hypothesis
+  gate mutant, so the mutant check catches 28 of 30 with them, a figure that does not count at a release; the
+  correspondence read hold is caught on the RTL only, and the translation step is equivalent
+  (`doc/verification.rst`, Mutants).
 - The hypothesis unit's own gate is open in 98.9% of scoring cycles, so it saves little power.
 - Size: 98,507 cells against the corrected plan of 100,000. The grid gather, feature unit and scoring path
   are each two to four times their first estimate (`make unit-sizes`, plan, budgets section).
@@ -105,7 +111,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make bench` | lock, design, bench, coverage and mutants in `build/signoff/bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages under `build/flow/results` |
 | `make eco` | the post-route ECO of the routed database (clock balance, timing repair, SLVT swap), to GDS under `build/flow/eco/results` (`eco-only` starts from an existing routed database) |
-| `make signoff` | the flow and its ECO to GDS from a clean checkout, the whole sign-off run on the ECO's database and every own check (about 5 h 30 min on 8 threads, from the stage times of runs `release_1_0` and `eco_clock_balance`: the flow's route and the ECO's four routes of changed nets) |
+| `make signoff` | the flow and its ECO to GDS from a clean checkout, the whole sign-off run on the ECO's database and every own check (5 h 31 min on 8 threads in run `signoff_rebuild`, most of it the flow's route and the ECO's four routes of changed nets) |
 | `make handoff` | from the database that `make signoff` built: GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff`, then the checks of the abstract and both Liberty views, the repeat check, and each one's self-test |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the sign-off tool's release bars |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
