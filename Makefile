@@ -13,6 +13,7 @@ include tests/own_checks.mk
 include flow/checks.mk
 include flow/unit_sizes.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 PLACED_ODB := build/flow/results/3_place.odb
 
@@ -20,7 +21,7 @@ PLACED_ODB := build/flow/results/3_place.odb
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# lock, design, bench, coverage and mutants
+# lock, design, bench, coverage and mutants of the frozen RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/bench
 
@@ -29,26 +30,21 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # what every landing runs
-# The flow comes first, so that make -j2 runs the bench beside it.
-check: place bench xreset-sim xreset-selftest check-matching check-matching-selftest check-floorplan check-floorplan-selftest \
+# The flow comes first, so that make -j2 runs the bench of the patched RTL beside it.
+check: place eco-bench eco-xreset xreset-selftest check-matching check-matching-selftest check-floorplan check-floorplan-selftest \
 	signoff-early
 
-# The whole level from a clean checkout: the flow and its ECO to GDS, the sign-off run and the own checks. Every
-# check runs even after a failure, and the target fails if any of them did. Sign-off and the checks read the
-# ECO's final database, netlist and parasitics.
-ECO_CHECKS = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
-
+# The whole level from a clean checkout: the flow, its timing ECO and the start commit ECO to GDS, the sign-off
+# run of the patched design and the own checks. Every check runs even after a failure, and the target fails if
+# any of them did. Sign-off and the checks read the start commit ECO's final database, netlist and parasitics.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: eco
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS) $(SIGNOFF_FLAGS) --out $(OUT)/full || status=1; \
-	$(MAKE) -k own-checks own-checks-selftest scan-sim scan-sim-selftest xreset-sim report-clocks-cts $(ECO_CHECKS) || status=1; \
-	exit $$status
+signoff: eco-start
+	$(MAKE) eco-signoff
 
 lock:
 	signoff lock
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/eco
