@@ -108,7 +108,10 @@ Input stream
 ``s_axis_tready`` is high only during the load phase, once the cell directory
 has been cleared. The load ends when a section of each of kinds 0, 1 and 2
 has ended with ``tlast``, and ``s_axis_tready`` falls in the cycle after that
-``tlast`` beat. You may send the three sections in any order. The handling of
+``tlast`` beat. You may send the three sections in any order. A load that
+never receives a section of each kind never ends, and ``BUSY`` reads 1 as long
+as it waits. Only a core reset ends it, because a start is refused while
+``BUSY`` is 1. The handling of
 capacity overflow, of sections of kind 3 and of broken framing is given in
 the ingress section of the specification.
 
@@ -118,14 +121,19 @@ Output stream
 The engine sends three sections in this order: the frame's K keypoints as
 kind 1 records, their K descriptors as kind 2 records, and the pose as one
 kind 3 record. The first two are sent while scoring runs, and the pose
-follows when scoring ends. With K = 0 the stream holds the pose record alone.
-Each section starts with ``tuser[2]`` set on its first beat and ends with
-``tlast``, and ``tuser[1:0]`` carries the kind on every beat. The output
-sections can be loaded as the candidate of a later registration. The record
-contents are given in the egress section of the specification.
-``m_axis_tvalid`` stays high until its beat is accepted, and the beat does
-not change meanwhile. The engine waits as long as you hold ``m_axis_tready``
-low, and the cycle counters below count that wait.
+follows when scoring ends. With ``m_axis_tready`` held high, the first beat is
+transferred 7 cycles after scoring starts, and the pose record's first beat 2
+cycles after scoring ends or 2 cycles after the descriptor section's last
+beat, whichever is later. Scoring starts and ends with the first and last
+cycle that ``SCORING_CYCLES`` counts. With K = 0 the stream holds the pose
+record alone. Each section starts with ``tuser[2]`` set on its first beat and
+ends with ``tlast``, and ``tuser[1:0]`` carries the kind on every beat. The
+output sections can be loaded as the candidate of a later registration. With
+K = 0, add empty sections of kinds 1 and 2. The record contents are given in
+the egress section of the specification. ``m_axis_tvalid`` stays high until
+its beat is accepted, and the beat does not change meanwhile. The engine waits
+as long as you hold ``m_axis_tready`` low, and ``REGISTRATION_CYCLES`` counts
+that wait.
 
 Register port
 -------------
@@ -244,16 +252,20 @@ Starting a registration
 
 A write with ``CONTROL.START`` at 1 is accepted as a start only while
 ``STATUS.BUSY`` is 0. The same write sets ``EARLY_ABORT``, and the run uses
-the new value. At the accepting edge ``BUSY`` becomes 1 and ``DONE`` becomes
-0. The core takes a copy of every configuration register when the start
-arrives, and the configuration registers ignore writes until ``BUSY`` falls,
+the new value. At the accepting edge ``DONE`` becomes 0. The start is
+committed at the edge that ends the write's acknowledge cycle, 4 ns later, and
+``BUSY`` becomes 1 at that edge. No access is accepted in between, so every
+read after the acknowledge returns ``BUSY`` at 1. The core takes a copy of
+every configuration register when the start arrives, and the configuration registers ignore writes until ``BUSY`` falls,
 so the run always uses the values that you read back.
 
 As seen at the ports, a run goes through these steps in order.
 
 #. The start write is acknowledged on ``csr``.
-#. ``s_axis_tready`` rises once the directory is cleared, about 260 ``clk``
-   cycles after the start write's accepting edge.
+#. ``s_axis_tready`` rises once the directory is cleared. The first beat can
+   be transferred at the 261st ``clk`` edge after the edge that ends the start
+   write's acknowledge cycle (the 262nd when the start synchronizer resolves
+   late).
 #. You send the three input sections. ``s_axis_tready`` falls after the
    ``tlast`` beat that completes the set.
 #. Nothing moves on the ports while the engine computes descriptors,
@@ -283,12 +295,28 @@ beats on both streams                               never in one run, because ``
                                                     carries records only from the scoring phase on
 input beats offered outside the load                wait, because ``s_axis_tready`` is low
 start during a register reset                       no access is accepted during that reset
-start during a core reset                           ignored, because ``BUSY`` reads 1
-start in the cycle before ``reg_rst_n`` falls       may start a run or not; a run so started ends
-                                                    with no ``DONE``, see below
-``rst_n`` falls within a few ``clk`` cycles after   the run ends either with ``DONE`` and its own
-the pose record's last beat                         results or with no ``DONE``
+start during a core reset                           From the third ``reg_clk`` edge after ``rst_n``
+                                                    falls (the fourth if the synchronizer resolves
+                                                    late) ``BUSY`` reads 1 and the start is ignored.
+                                                    A start accepted before then sets ``BUSY`` and
+                                                    ``EARLY_ABORT``, and no run and no ``DONE``
+                                                    follow.
+``reg_rst_n`` falls after a start write's           The write is not acknowledged and no run starts.
+accepting edge and up to the edge that ends its     ``BUSY`` reads 0 within seven ``reg_clk`` cycles
+acknowledge cycle, 4 ns later                       of the end of the reset.
+``reg_rst_n`` falls after the edge that ends a      The run starts, and once it has had its input it
+start write's acknowledge cycle                     ends with no ``DONE``. ``BUSY`` reads 1 until
+                                                    then.
+``rst_n`` falls after the edge that transfers the   the run ends either with ``DONE`` and its own
+pose record's last beat and before ``DONE`` is set  results or with no ``DONE``
 ==================================================  ===============================================
+
+A fall of ``reg_rst_n`` close to the edge that ends a start write's
+acknowledge cycle reaches ``csr_ack`` and the start logic through different
+paths, so the acknowledge that you see may disagree with the outcome. Seven
+``reg_clk`` cycles after the end of the reset, ``BUSY`` at 1 tells you that
+the run has started and waits for its input, and ``BUSY`` at 0 that it has
+not.
 
 ``DONE`` is set only for a run that was started through the register port
 since the last reset of either domain. Read ``STATUS.DONE`` or take the
@@ -310,7 +338,8 @@ Resets
 Each reset pin is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, and a synchronized copy of each reset is also
 sent into the other domain. Both clocks must run while either reset is
-asserted.
+asserted. Outside the resets either clock may stop, and the block goes on
+when it runs again.
 
 While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0 straight
 from the pin, and while ``reg_rst_n`` is low, so is ``csr_ack``. No beat and

@@ -10,6 +10,11 @@ The bench instantiates the design once as ``dut``, overrides no parameter and
 reads no internal signal. The few checks inside the design stand in a file of
 their own that only the extra bench compiles (section Internal checks).
 
+The design is signed off with the start commit ECO (``eco/start_commit.patch``),
+which changes the RTL and the bench together. make applies the patch to
+copies of ``rtl/`` and ``tb/`` in ``build/eco``, and this guide describes the
+patched bench. ``tb/`` itself stays the bench of the frozen RTL.
+
 Testbench
 ---------
 
@@ -66,9 +71,10 @@ bench sets itself:
 
 - ``REGISTRATION_CYCLES`` lies between the bench's count less five and the
   bench's count, where the bench counts the ``clk`` edges after the
-  ``reg_clk`` edge that accepted the start, up to the edge that transferred the
-  pose record's last beat. The five cycles cover the start's two-flop crossing
-  and its edge detection.
+  ``reg_clk`` edge that ends the start write's acknowledge cycle, at which the
+  start is committed, up to the edge that transferred the pose record's last
+  beat. The five cycles cover the start's two-flop crossing and its edge
+  detection.
 - ``SCORING_CYCLES`` is within 16 cycles of the span from the first output
   beat to the first pose beat. When the pose waited for the descriptor section
   rather than for scoring, only the upper bound applies.
@@ -217,15 +223,23 @@ every assertion is held off by ``disable iff`` while the core reset is asserted.
    * - ``reset_register``
      - Register reset in the features and the output, and after a finished run, with an access
        in the first cycle after it. Then, with ``test_mode`` at 1, a register reset whose first
-       access must be accepted at the first ``reg_clk`` edge, a core reset and a run.
+       access must be accepted at the first ``reg_clk`` edge, a core reset and a run. Then a
+       register reset for 24 ns falling 0 to 4 ns after a start write's accepting edge, in
+       steps of 0.25 ns (kept 5 ps inside the acknowledge cycle): the acknowledge must not be
+       seen, no input is sent, ``BUSY`` must read 0 from the eighth ``reg_clk`` edge after
+       the reset, ``DONE`` must stay 0 and no load may begin, and a registration follows.
+       Then the same reset falling at 22 offsets after the edge that ends the acknowledge
+       cycle: the run must take its input and send its output and set no ``DONE``.
      - A reset of one domain alone fires the start or done crossing. After a register reset
-       alone, the old run's result is reported as the new run's.
+       alone, the old run's result is reported as the new run's. A start whose acknowledge
+       the register reset cut leaves the engine waiting for input for ever.
    * - ``reset_minimum``
      - Each reset alone and both together for 24 ns, at each ``clk`` cycle from 0 to 12 after
        the start is accepted and from 0 to 28 after the last beat, which also covers resets
        after a finished run. Then each reset, and both, followed by a start written in the
        first ``reg_clk`` cycle after the reset ends, which must either be refused or give a
-       whole run with its results.
+       whole run with its results. A register reset alone must leave a run exactly when the
+       start's acknowledge was seen.
      - Asserting one domain's reset can fire a false start or done in the other domain.
    * - ``reset_random``
      - Random register writes, starts and beats, then a reset of each kind for 24 ns, a check

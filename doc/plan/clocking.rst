@@ -125,7 +125,10 @@ none.
 The core reset ``rst`` also enters a plain ``sync_bit`` on ``reg_clk``, and
 the register reset enters one on ``clk``. These copies are synchronized on
 assertion as well as on release, because they act on logic whose own clock
-keeps running.
+keeps running. The register reset leaves the register domain as the AND of
+the reset and its own value one ``reg_clk`` edge earlier (``reset_late``), so
+its copy asserts from the first ``reg_clk`` edge after the reset and falls
+with it. The start crossing below needs that delay.
 
 Start and done crossing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,6 +162,19 @@ arrived, the order in which the two synchronizers resolve does not matter.
 ``BUSY`` stays high while the register side's ``owned`` flag is set, so it
 falls at the edge that sets ``DONE`` and no read can see both at 0.
 
+The register file holds an accepted start in ``start_pending`` and commits it
+at the edge that ends the write's acknowledge cycle, where the CPU samples
+``csr_ack``. The commit flips ``start_toggle`` and sets ``owned``, and a
+register reset asserted by then cancels it, so a start whose acknowledge the
+reset cuts never reaches the core. No access is accepted in the acknowledge
+cycle, so ``BUSY`` need not cover the pending start. A committed start must
+reach the core even when the register reset follows at once. Its toggle
+arrives within one ``Tc`` (the crossing's maximum delay), and the core takes
+the start within four more ``clk`` edges, at most ``5Tc`` = 4.4 ns after the
+commit. The copy of a reset that falls after the commit asserts in the core
+no earlier than the next ``reg_clk`` edge plus two ``clk`` edges, more than
+``Tr + Tc`` = 4.9 ns after the commit, so the start is always taken first.
+
 The configuration registers are locked while ``BUSY`` is high. The holding
 register changes only at the end of a run and has no reset, because a core
 reset can arrive after the done toggle has left and before the register side
@@ -177,7 +193,8 @@ a synchronized copy of the receiver's registered mask comes back
 holds it at 0 as long as that copy is high. When the masks fall, both ends
 of each toggle are at 0.
 
-A register reset alone does not stop the core. The core's start receiver is
+A register reset alone does not stop the core, except that a start write in
+its acknowledge cycle is not committed. The core's start receiver is
 masked, so ``start_toggle`` is cleared without an event, and the core's
 ``done_toggle`` and last start value are both cleared, so the run in progress
 ends by writing 0 into ``done_toggle``, which is no change. The register side
@@ -200,8 +217,8 @@ reset pin is low plus the shortest release through the synchronizers.
 =============================  ============================  ========  =========  ========
 path                           steps                         takes     mask ends  needs
 =============================  ============================  ========  =========  ========
-start toggle, register reset   copy 3Tc, flop Tc, back 3Tr,  19.6 ns   L + Tr +   14.7 ns
-                               toggle Tr                               Tc
+start toggle, register reset   copy Tr + 3Tc, flop Tc, back  23.6 ns   L + Tr +   18.7 ns
+                               3Tr, toggle Tr                          Tc
 start toggle, core reset       flop Tc, back 3Tr, toggle Tr  16.9 ns   L + Tc     16.0 ns
 done toggle, core reset        copy 3Tr, flop Tr, back 3Tc,  19.6 ns   L + Tc +   14.7 ns
                                toggle Tc                               Tr
@@ -209,9 +226,10 @@ done toggle, register reset    flop Tr, back 3Tc, toggle Tc  7.6 ns    L + Tr   
 unit reset through a gate      enable Tc, latch Tc, 4 edges  5.3 ns    L + Tc     4.4 ns
 =============================  ============================  ========  =========  ========
 
-The longest need is 16.0 ns. The minimum length given in the interface
-specification, 24 ns (six ``reg_clk`` periods), leaves two ``reg_clk``
-periods of margin for the phase of the clocks against the pin, and it also
+The longest need is 18.7 ns, for the register reset, whose copy into the core
+asserts up to one ``reg_clk`` period late. The minimum length given in the
+interface specification, 24 ns (six ``reg_clk`` periods), leaves 5.3 ns of
+margin for the phase of the clocks against the pin, and it also
 exceeds the three ``reg_clk`` cycles that the register domain's own
 synchronizer needs. Both clocks must run during the reset, since every path
 above counts edges of both.

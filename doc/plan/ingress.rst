@@ -37,7 +37,8 @@ The load ends when a section of each of kinds 0, 1 and 2 has ended with
 ``tlast``. The section that completes this set is the last one that ingress
 accepts. ``s_axis_tready`` falls in the cycle after its ``tlast`` beat, and
 ingress accepts nothing more until the next start. A load whose stream never
-completes the set never ends, and only a core reset or a new start leaves it.
+completes the set never ends, and only a core reset leaves it, because the
+register file refuses a new start while the engine is busy.
 
 Points and the cell directory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
