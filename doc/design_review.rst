@@ -270,3 +270,35 @@ against the frozen outline, the tree and the grid. These findings changed the fl
      - the workload run with its cycle figures unchanged. A probe of the enable in that run (not part of the
        bench) found the gate open in 98.9% of scoring cycles, because the unit solves the next pose for
        most of each hypothesis's scoring.
+
+Start and register reset race
+-----------------------------
+
+After sign-off, the register reset cases of the interface specification were worked through the RTL cycle by
+cycle. One changed the start crossing, which was then worked through again with the minimum reset length and
+the crossing's delays (plan, clocking section). The change is the start commit ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A register reset that cuts a start write's acknowledge leaves the engine loading for ever
+     - The start toggle flipped at the accepting edge. With a ``clk`` edge between that edge and a fall of
+       ``reg_rst_n`` in the acknowledge cycle, the toggle reached the core two ``clk`` edges ahead of the
+       reset's copy, so the load began although the CPU never saw the acknowledge and sent no input.
+       ``BUSY`` then read 1 until a core reset.
+     - high
+     - The start is committed at the edge that ends the acknowledge cycle unless the register reset is
+       asserted by then, and the reset's copy into the core asserts one ``reg_clk`` edge late and falls with
+       the reset, so a committed start is taken at most 4.4 ns after the commit and the mask rises no earlier
+       than 4.9 ns after it. The minimum reset length's longest need grows from 16.0 to 18.7 ns, under the
+       24 ns given.
+     - ``reset_register`` (a register reset at 17 offsets across the acknowledge cycle with no input, and at
+       22 after it with the run fed), ``reset_minimum`` (a run is left exactly when the acknowledge was
+       seen). On the frozen RTL the first fails: ``BUSY`` reads 1 at the ninth ``reg_clk`` edge after the
+       release.

@@ -38,11 +38,14 @@ eco-start: eco eco-start-synth
 	$(MAKE) eco-start-only
 
 eco-start-only:
-	mkdir -p $(ECO_START_RESULTS)
+	mkdir -p $(ECO_START_RESULTS) $(ECO_START_BUILD)/objects
 	rm -f $(ECO_START_RESULTS)/5_1_grt.odb $(ECO_START_RESULTS)/5_2_route.odb
 	cp $(ECO_RESULTS)/5_2_route.odb $(ECO_START_RESULTS)/5_2_route.odb
 	cp $(ECO_START_SYNTH)/results/1_2_yosys.v $(ECO_START_RESULTS)/1_2_yosys.v
-	$(call orfs_make,$(ECO_START_BUILD)) run RUN_SCRIPT=$(FLOW_ROOT)/eco/start_commit.tcl RUN_LOG_NAME_STEM=5_eco_start
+	$(call orfs_make,$(ECO_START_BUILD)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_eco_start_extract ECO_SPEF=$(ECO_START_BUILD)/objects/eco_start.spef
+	$(call orfs_make,$(ECO_START_BUILD)) run RUN_SCRIPT=$(FLOW_ROOT)/eco/start_commit.tcl RUN_LOG_NAME_STEM=5_eco_start \
+		ECO_SPEF=$(ECO_START_BUILD)/objects/eco_start.spef
 	$(MAKE) eco-route ECO_BUILD=$(ECO_START_BUILD) ECO_ROUND=start
 	$(MAKE) eco-finish eco-report ECO_BUILD=$(ECO_START_BUILD)
 

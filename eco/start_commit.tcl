@@ -10,6 +10,10 @@ source $::env(FLOW_SCRIPTS)/eco_timing.tcl
 eco_load 5_2_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Read the routed parasitics, extracted in a session of their own
+# The new nets have none, so the timing report before routing is an estimate for them.
+eco_read_parasitics $::env(ECO_SPEF)
 eco_read_constraints func
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 eco_record
