@@ -265,7 +265,9 @@ As seen at the ports, a run goes through these steps in order.
 #. ``s_axis_tready`` rises once the directory is cleared. The first beat can
    be transferred at the 261st ``clk`` edge after the edge that ends the start
    write's acknowledge cycle (the 262nd when the start synchronizer resolves
-   late).
+   late). At the rated periods that is the 265th or 266th ``clk`` edge after
+   the accepting edge, by the phase of the two clocks, and one more when the
+   synchronizer resolves late.
 #. You send the three input sections. ``s_axis_tready`` falls after the
    ``tlast`` beat that completes the set.
 #. Nothing moves on the ports while the engine computes descriptors,

@@ -99,7 +99,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
 ## Use
 
 The test command is `make -j2 check`. It runs the sign-off tool on the lock, the design description, the bench,
-coverage and the mutants, the four-state reset simulation and the matching-cycle check with their self-tests,
+coverage and the mutants of the patched RTL, the four-state reset simulation of the patched RTL and the
+matching-cycle check with their self-tests,
 the flow through placement, the floorplan check and its self-test on a damaged copy, and the sign-off tool's
 early check of the placed database, with the bench beside the flow. It needs these installed tools: `signoff` (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator,
@@ -108,11 +109,13 @@ Icarus Verilog, KLayout and Python 3.
 | command | result |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make bench` | lock, design, bench, coverage and mutants in `build/signoff/bench` |
+| `make eco-bench` | lock, design, bench, coverage and mutants of the patched RTL in `build/signoff/eco_bench` |
+| `make bench` | the same for the frozen RTL and its bench in `build/signoff/bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages under `build/flow/results` |
-| `make eco` | the post-route ECO of the routed database (clock balance, timing repair, SLVT swap), to GDS under `build/flow/eco/results` (`eco-only` starts from an existing routed database) |
-| `make signoff` | the flow and its ECO to GDS from a clean checkout, the whole sign-off run on the ECO's database and every own check (5 h 31 min on 8 threads in run `signoff_rebuild`, most of it the flow's route and the ECO's four routes of changed nets) |
-| `make handoff` | from the database that `make signoff` built: GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff`, then the checks of the abstract and both Liberty views, the repeat check, and each one's self-test |
+| `make eco` | the timing ECO of the routed database (clock balance, timing repair, SLVT swap), to GDS under `build/flow/eco/results` (`eco-only` starts from an existing routed database) |
+| `make eco-start` | the start commit ECO: the patched RTL and bench in `build/eco`, their synthesis, and the patch of the timing ECO's routed database, to GDS under `build/flow/eco_start/results` (`eco-start-only` starts from the timing ECO's results) |
+| `make signoff` | the flow and both ECOs to GDS from a clean checkout, the whole sign-off run of the patched design (`eco/lewis_pcr.toml`) and every own check on its database |
+| `make eco-handoff` | from the database that `make signoff` built: GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff_start`, then the checks of the abstract and both Liberty views, the repeat check, and each one's self-test (`make handoff` does the same for the timing ECO's database) |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the sign-off tool's release bars |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-sim`, `xreset-sim` | the scan flush through every chain, and the four-state reset simulation |
