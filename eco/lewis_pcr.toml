@@ -13,11 +13,10 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # the signed-off database of the frozen RTL, which the ECO patches
+# The fill is inserted again around the new cells, which the check does not count as a change.
 [frozen]
 start = "build/flow/eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "the fill cells next to the new cells are removed for their legalization and inserted again"
 
 # SRAM macros of the kit
 [[macro]]
