@@ -7,11 +7,10 @@ pins on the west edge and drives its output stream and scan outputs on the
 east edge. Its signals use M1 to M7, its power grid M8 and M9, and one M7 track
 in three is left free over the whole block for the chip's buses.
 
-The block is not signed off. Every figure below names the run or the database
-that gave it, and most come from the ECO's final database of the run
-``signoff_route``. That database meets timing, clock and IR drop at sign-off,
-and fails routing, drc and lvs on router patches that its last ECO step
-dropped, so it is not the database to integrate.
+The block is signed off on the final database of the start commit ECO, run
+``eco_start_commit``, which patches the signed-off database of the frozen RTL.
+The hand-off views are written from that database, and every figure below
+names the run that gave it.
 
 Outline and orientation
 -----------------------
@@ -56,8 +55,8 @@ east       M4, M6  85.080 to 220.320 um  150: ``m_axis_*``, ``scan_out``
 =========  ======  ====================  ===============================
 
 West pins stay below the north row of macros and east pins above the south
-row. In the placed database of the run ``signoff_route`` (``3_place.odb``,
-read with ``read_db`` and the block's terminals) the pins came out as follows.
+row. The pins were placed with the flow's placement and no ECO moved them. In
+the final database of the run ``eco_start_commit`` they lie as follows.
 Each M4 pin is 0.084 x 0.024 um and each M6 pin 0.069 x 0.032 um, at the die
 edge.
 
@@ -84,13 +83,13 @@ M7 runs vertically, with 4,151 tracks at a pitch of 0.064 um from 0.016 um
 over the die. Every third track from the first belongs to the chip, which
 gives 1,384 reserved tracks at 0.016 um plus a multiple of 0.192 um, each over
 the full die height. ``flow/reserve_m7.tcl`` blocks them before routing, and
-the final database of the run ``signoff_route`` holds the 1,384
+the final database of the run ``eco_start_commit`` holds the 1,384
 obstructions.
 
 The block puts no wire, via, pin or power landing on a reserved track and keeps
 every M7 shape of its own 0.048 um from a reserved track's centre.
 ``make check-reservation`` proves this on the routed database, and on the run
-``signoff_route`` none of 173 signal and 6,708 power M7 shapes came near a
+``eco_start_commit`` none of 208 signal and 6,708 power M7 shapes came near a
 reserved track. The abstract leaves these tracks open and covers the rest of
 M1 to M7.
 
@@ -127,26 +126,26 @@ sign-off tool measures the block's share with the grid fed at its M9 pins, at
 the workload's power.
 
 ========================================  =======  =======
-figure, run ``signoff_route``             VDD      VSS
+figure, run ``eco_start_commit``          VDD      VSS
 ========================================  =======  =======
-block's drop, from the M9 pins            0.54%    0.57%
-left to the chip's grid of the 3%         2.46%    2.43%
+block's drop, from the M9 pins            0.55%    0.68%
+left to the chip's grid of the 3%         2.45%    2.32%
 ========================================  =======  =======
 
-These figures are that run's, at 59.0 mW. The sign-off configuration holds
+These figures are that run's, at 59.1 mW. The sign-off configuration holds
 the block to 2% on each rail, which leaves the chip's grid at least 1%.
 
 Workload power
 ~~~~~~~~~~~~~~
 
 Plan the chip's supply for the workload's power. In the run
-``signoff_route`` sign-off gave 59.0 mW at 888.889 ps. The figure comes from the testbench's full-size registration on
+``eco_start_commit`` sign-off gave 59.1 mW at 888.889 ps. The figure comes from the testbench's full-size registration on
 the final netlist, at the typical corner, with the stated SRAM powers added.
 Each unit's clock gate is open only in its own phases, and the activity shows
 it. It is an estimate, because the SRAM macros have only a typical view.
 
-The flow's own final report of the same database read 235 mW and a worst drop
-of 46.4 mV on VDD (37.4 mV on VSS). That report reads no activity. It gives every
+The flow's own final report of the same database read 236 mW and a worst drop
+of 47.3 mV on VDD (38.2 mV on VSS). That report reads no activity. It gives every
 net OpenSTA's default activity, as if every unit ran at once, at the slow
 corner, so it says nothing about the chip's supply and should not be used for
 it.
@@ -181,12 +180,12 @@ arrival as the block's mean.
 =========================================  ============  ==============
 mean register latency, from the clock pin  slow corner   fast corner
 =========================================  ============  ==============
-``clk``                                    395.9 ps      238.4 ps
-``reg_clk``                                392.0 ps      237.3 ps
+``clk``                                    409.2 ps      244.8 ps
+``reg_clk``                                392.3 ps      237.7 ps
 =========================================  ============  ==============
 
-The figures are those of the ECO's final database of the run
-``signoff_route`` (``make check-clocks``, without derates). Use the latency in
+The figures are those of the final database of the run ``eco_start_commit``
+(``make check-clocks``, without derates). Use the latency in
 the Liberty models of the hand-off, which are written from the database that
 you receive.
 
@@ -268,7 +267,7 @@ Scan
 ----
 
 The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 818 or
-819 flops (13,097 scan flops in all, run ``signoff_route``). The flops are SDFH cells with only a
+819 flops (13,099 scan flops in all, run ``eco_start_commit``). The flops are SDFH cells with only a
 ``QN`` output, and each chain as a whole does not invert. Each chain shifts
 its ``reg_clk`` flops first, and a ``DLLx1`` lockup latch clocked by
 ``reg_clk`` stands where it passes to the ``clk`` flops. The four reset
@@ -279,7 +278,7 @@ and drive ``clk`` and ``reg_clk`` from one tester clock at 100 MHz, in phase.
 ``scan_out[i]`` returns the bit shifted into ``scan_in[i]`` as many clock
 cycles later as its chain has flops. Capture runs in the functional mode, at speed, with ``scan_en`` at 0.
 ``make scan-sim`` flushed all 16 chains of the final netlist of the run
-``signoff_route``, where sign-off met hold in the shift mode with 4.3 ps at
+``eco_start_commit``, where sign-off met hold in the shift mode with 10.1 ps at
 FF.
 
 SRAM timing views
@@ -295,9 +294,9 @@ it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the ECO's final database, the one
-that ``make signoff`` built and signed off, into ``build/flow/handoff``, and
-then runs the checks of the views. The commit that made a set of views is given in the
+``make eco-handoff`` writes the views from the start commit ECO's final
+database, the one that ``make signoff`` built and signed off, into
+``build/flow/handoff_start``, and then runs the checks of the views. The commit that made a set of views is given in the
 README's release line.
 
 =========================  ==============================================  ======================

@@ -8,50 +8,50 @@ and the best rigid pose out on a 128-bit AXI4-Stream output. It is one flat ASAP
 1.125 GHz core clock, a 250 MHz register port and nine SRAM macros, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout](runs/eco_clock_balance.png)
+![Routed layout](runs/eco_start_commit.png)
 
-The whole sign-off run on the ECO's final database of run `eco_clock_balance` (the flow's routed database of
-run `signoff_route`, ECO of commit d17e721 with its three clock balance rounds) ends in SIGNOFF PASS, both
-modes, every corner, and every own check passes on that database, the clock tree's bars at both corners
-included (`runs/eco_clock_balance.rst`). `make signoff` on a clean clone of commit 4372bc7, with an empty home
-folder, rebuilt that database byte for byte in 5 h 31 min on 8 threads and exited 0: SIGNOFF PASS, every own
-check and self-test passing (run `signoff_rebuild`, `runs/signoff_rebuild.rst`). The RTL and the outline are
-frozen (`runs/rtl_freeze.rst`).
+The block is signed off on the final database of the start commit ECO, run `eco_start_commit`
+(`runs/eco_start_commit.rst`). The ECO mends a race between a START write and a register reset: the start is
+now committed at the edge that ends its acknowledge cycle, and a reset that cuts the acknowledge cuts the start
+(interface specification, When requests meet). The frozen RTL, its bench and its flow stay as they are, so
+that `make` rebuilds the database that the ECO patches. The RTL and bench changes are one patch in `eco/`,
+which make applies to copies in `build/eco`, and the patched design has its own sign-off configuration,
+`eco/lewis_pcr.toml`, with the same limits and a table of what the ECO must leave unchanged. In that run the
+flow and the timing ECO were rebuilt from a clean clone of commit cc70a27 and gave the figures of run
+`eco_clock_balance`, the start commit ECO added 11 cells to its routed database, and sign-off of the result
+ended in SIGNOFF PASS (29 passed, antenna, rebuilt, levels, faults and record not applicable), with every own check and self-test passing.
 
-**Release 1.0** is tag `v1.0`, commit d4198c1. A clean clone of it, with an empty home folder, rebuilt the
-whole level with `make signoff SIGNOFF_FLAGS=--release` (3 h 24 min on 8 threads) and then `make handoff`:
-the sign-off run with the release bars ended in SIGNOFF PASS, every figure of the table below came out equal,
-and the hand-off views and their checks passed (`runs/release_1_0.rst`). Its ECO had no clock balance, and
-the own clock check missed its branch and SRAM pin bars on its routed tree. The table below gives run
-`eco_clock_balance`.
+**Release 1.0** is tag `v1.0`, commit d4198c1, the frozen RTL before both ECOs (`runs/release_1_0.rst`). The
+start commit ECO has no release yet: it has not been rebuilt by `make signoff` from a clean clone in one run,
+nor signed off with the release bars.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `eco_clock_balance` |
+| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `eco_start_commit` |
 | scoring time | at most 530,000 cycles | 468,798 cycles | same |
-| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `eco_clock_balance` |
-| bit-exact results | every output equals the model | every bench run on RTL and both netlists | `eco_clock_balance` |
+| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `eco_start_commit` |
+| bit-exact results | every output equals the model | every bench run on RTL and both netlists | `eco_start_commit` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | same |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 (28 of 30 with the extra bench's internal checks) | same; verification guide, mutants |
 | core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +2.6 ps (func, SS) | same |
-| hold, every corner | at least 0 | +8.1 ps (FF), +13.4 ps (TT), +19.0 ps (SS), both modes | same |
+| hold, every corner | at least 0 | +8.2 ps (FF), +13.5 ps (TT), +19.0 ps (SS), both modes | same |
 | register clock | 4 ns, 120 ps setup uncertainty | inside the figures above | same |
-| clock slew at registers, TT | at most 60 ps | 51.3 ps worst of 13,117 clock pins | same |
-| port registers' clock | within 44.4 ps of the mean | 23.9 ps (SS), 0 of 276 over | same |
-| scan | 16 balanced chains | 16 chains of 818 to 819 flops, flushed in simulation | `make scan-sim` on the final netlist, `eco_clock_balance` |
+| clock slew at registers, TT | at most 60 ps | 51.3 ps worst | same |
+| port registers' clock | within 44.4 ps of the mean | 27.4 ps worst | same |
+| scan | 16 balanced chains | 16 chains of 818 to 819 flops (13,099), flushed in simulation | `make scan-sim` on the final netlist, `eco_start_commit` |
 | clock gating | one gate a unit | 7 gates, one a unit | RTL |
-| SLVT share | at most 35% of cells | 9.1% of 107,966 cells | `make check-vt`, `eco_clock_balance` |
-| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `eco_clock_balance`, `make check-utilization` |
-| M7 reservation | one track in three free of block metal | 0 of 208 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `eco_clock_balance` |
-| global route with the reservation | zero overflow | 0 | `signoff_route` (the flow's route, which the ECO keeps) |
-| routing and DRC | no violation | router 0 after its last pass; the sign-off checker and the deck pass | `eco_clock_balance` |
+| SLVT share | at most 35% of cells | 9.1% of 107,977 cells | `make check-vt`, `eco_start_commit` |
+| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `eco_start_commit`, `make check-utilization` |
+| M7 reservation | one track in three free of block metal | 0 of 208 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `eco_start_commit` |
+| global route with the reservation | zero overflow | 0 | the flow's route of run `eco_start_commit`, which both ECOs keep |
+| routing and DRC | no violation | router 0 after its last pass; the sign-off checker and the deck pass | `eco_start_commit` |
 | LVS, equivalence, crossings | pass | pass | same |
 | static IR drop | at most 3% per rail (block goal 2%) | 0.55% VDD, 0.68% VSS at 59.1 mW | same |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | pass | same |
-| clock tree | own bars (plan, clocking section) | every bar passes on the routed tree: branches 10.5 to 30.5 ps (SS, bar 44.4) and 6.3 to 10.5 ps (FF, bar 16.9), insertion 437.8 ps (SS, bar 440), SRAM pins within 8.1 ps of target, `reg_clk` offset -17.0 / -7.2 ps; the tree stage's figures on the estimate (insertion 466.5 ps SS, six FF branches over) are reported, not judged | `make check-clocks`, `make report-clocks-cts`, `eco_clock_balance` |
-| size | about 100,000 cells (corrected plan) | 98,507 cells synthesized | `eco_clock_balance` |
+| clock tree | own bars (plan, clocking section) | every bar passes on the routed tree: branches 10.5 to 30.5 ps (SS, bar 44.4) and 6.3 to 10.5 ps (FF, bar 16.9), insertion 438.0 ps (SS, bar 440), SRAM pins within 8.0 ps of target, `reg_clk` offset -16.9 / -7.2 ps; the tree stage's figures on the estimate (insertion 466.5 ps SS, six FF branches over) are reported, not judged | `make check-clocks`, `make report-clocks-cts`, `eco_start_commit` |
+| size | about 100,000 cells (corrected plan) | 98,507 cells synthesized from the frozen RTL, 99,171 from the patched RTL (the netlist that sign-off proves the layout equal to) | `eco_start_commit` |
 
 Figures that rest on the SRAM macros' typical-only timing view, and the power and IR drop that include their
 stated powers, are estimates.
@@ -63,13 +63,19 @@ testbench, constraints for both modes, and the flow to GDS with the data-flow fl
 tree (SRAMs on chains of their own, gated branches and leaves balanced by buffer chains, wide leaf nets
 buffered), the M7 reservation, scan, power grid and the post-route ECO (three rounds that balance the routed
 clock tree at both corners, timing repair, a bypass of far clock stages ahead of late leaves, and a swap to
-SLVT on paths that the last route left under the margin; every round routes only the nets that it changed).
-Sign-off
-passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and
-goals on the ECO's database.
+SLVT on paths that the last route left under the margin; every round routes only the nets that it changed),
+and the start commit ECO on that database (two registers and nine gates, both registers stitched into the
+two shortest scan chains). Sign-off of the patched design, run `eco_start_commit`: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals pass.
 
 Open (each in `signoff/pending` with its figure, or listed here):
+
+- A fall of `reg_rst_n` close to the edge that ends a start write's acknowledge cycle reaches `csr_ack` and
+  the start logic through different paths, so the CPU can see the acknowledge of a start that is cut, or miss
+  that of one that is committed. The interface specification says so and how to tell from `BUSY`; the bench
+  keeps its resets 5 ps or more from that edge and does not test the window. Found by reasoning.
+- The start commit ECO was signed off without the release bars (the tool refuses to record in a release
+  run), and `make signoff` has not run it from a clean clone in one command: the flow and timing ECO were
+  rebuilt in a clean clone of cc70a27 and the start commit ECO ran on that build in the project's checkout.
 
 - The own clock bars are judged on the final database only. On the tree stage's database (`4_cts.odb`, on
   the tree builder's estimate, which puts every clock wire on M5) insertion is 466.5 ps at SS and six branches
