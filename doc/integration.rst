@@ -7,10 +7,12 @@ pins on the west edge and drives its output stream and scan outputs on the
 east edge. Its signals use M1 to M7, its power grid M8 and M9, and one M7 track
 in three is left free over the whole block for the chip's buses.
 
-The block is signed off on the final database of the start commit ECO, run
-``eco_start_commit``, which patches the signed-off database of the frozen RTL.
-The hand-off views are written from that database, and every figure below
-names the run that gave it.
+The block is not signed off. The hand-off views are written from the final
+database of the start commit ECO, run ``eco_start_commit``, which patches the
+signed-off database of the frozen RTL. The sign-off run of that database ended
+in SIGNOFF PASS, but the block is signed off only when ``make signoff`` has
+rebuilt the database from a clean checkout and signed it off in one run, and
+no such run has been made. Every figure below names the run that gave it.
 
 Outline and orientation
 -----------------------
@@ -295,7 +297,7 @@ Hand-off views
 --------------
 
 ``make eco-handoff`` writes the views from the start commit ECO's final
-database, the one that ``make signoff`` built and signed off, into
+database, which ``make signoff`` and ``make eco-start`` build, into
 ``build/flow/handoff_start``, and then runs the checks of the views. The commit that made a set of views is given in the
 README's release line.
 

@@ -10,7 +10,7 @@ The bench instantiates the design once as ``dut``, overrides no parameter and
 reads no internal signal. The few checks inside the design stand in a file of
 their own that only the extra bench compiles (section Internal checks).
 
-The design is signed off with the start commit ECO (``eco/start_commit.patch``),
+The design carries the start commit ECO (``eco/start_commit.patch``),
 which changes the RTL and the bench together. make applies the patch to
 copies of ``rtl/`` and ``tb/`` in ``build/eco``, and this guide describes the
 patched bench. ``tb/`` itself stays the bench of the frozen RTL.

@@ -10,20 +10,21 @@ project's own Tcl hooks.
 
 ![Routed layout](runs/eco_start_commit.png)
 
-The block is signed off on the final database of the start commit ECO, run `eco_start_commit`
-(`runs/eco_start_commit.rst`). The ECO mends a race between a START write and a register reset: the start is
-now committed at the edge that ends its acknowledge cycle, and a reset that cuts the acknowledge cuts the start
-(interface specification, When requests meet). The frozen RTL, its bench and its flow stay as they are, so
-that `make` rebuilds the database that the ECO patches. The RTL and bench changes are one patch in `eco/`,
-which make applies to copies in `build/eco`, and the patched design has its own sign-off configuration,
-`eco/lewis_pcr.toml`, with the same limits and a table of what the ECO must leave unchanged. In that run the
-flow and the timing ECO were rebuilt from a clean clone of commit cc70a27 and gave the figures of run
-`eco_clock_balance`, the start commit ECO added 11 cells to its routed database, and sign-off of the result
-ended in SIGNOFF PASS (29 passed, antenna, rebuilt, levels, faults and record not applicable), with every own check and self-test passing.
+The design is not signed off. The hand-off views come from the final database of the start commit ECO, run
+`eco_start_commit` (`runs/eco_start_commit.rst`), whose sign-off run ended in SIGNOFF PASS with every own
+check passing, but no `make signoff` run has rebuilt that database from a clean checkout and signed it off, and
+only such a run signs the design off. The database of the frozen RTL that the ECO patches was signed off that
+way in run `signoff_rebuild`.
+
+The ECO mends a race between a START write and a register reset: the start is now committed at the edge that
+ends its acknowledge cycle, and a reset that cuts the acknowledge cuts the start (interface specification, When
+requests meet). The frozen RTL, its bench and its flow stay as they are, so that `make` rebuilds the database
+that the ECO patches. The RTL and bench changes are one patch in `eco/`, which make applies to copies in
+`build/eco`, and the patched design has its own sign-off configuration, `eco/lewis_pcr.toml`, with the same
+limits and a table of what the ECO must leave unchanged.
 
 **Release 1.0** is tag `v1.0`, commit d4198c1, the frozen RTL before both ECOs (`runs/release_1_0.rst`). The
-start commit ECO has no release yet: it has not been rebuilt by `make signoff` from a clean clone in one run,
-nor signed off with the release bars.
+start commit ECO has no release.
 
 ## Targets and results
 
@@ -73,10 +74,11 @@ Open (each in `signoff/pending` with its figure, or listed here):
   the start logic through different paths, so the CPU can see the acknowledge of a start that is cut, or miss
   that of one that is committed. The interface specification says so and how to tell from `BUSY`; the bench
   keeps its resets 5 ps or more from that edge and does not test the window. Found by reasoning.
-- The start commit ECO was signed off without the release bars (the tool refuses to record in a release
-  run), and `make signoff` has not run it from a clean clone in one command: the flow and timing ECO were
-  rebuilt in a clean clone of cc70a27 and the start commit ECO ran on that build in the project's checkout.
-
+- No `make signoff` run has rebuilt the patched design from a clean checkout and signed it off
+  (`signoff/pending`, row `make-signoff`). Run `eco_start_commit` made its database
+  with `make eco` in a clean clone of cc70a27 and then `make eco-start-only` of 1ccdc1c, and its sign-off ran
+  without the release bars. The steps of that run took about 6 h 40 min to GDS on 8 threads, before sign-off
+  and the own checks.
 - The own clock bars are judged on the final database only. On the tree stage's database (`4_cts.odb`, on
   the tree builder's estimate, which puts every clock wire on M5) insertion is 466.5 ps at SS and six branches
   are over their bar at FF; `make report-clocks-cts` reports these figures without judging them, and the
@@ -121,7 +123,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make eco` | the timing ECO of the routed database (clock balance, timing repair, SLVT swap), to GDS under `build/flow/eco/results` (`eco-only` starts from an existing routed database) |
 | `make eco-start` | the start commit ECO: the patched RTL and bench in `build/eco`, their synthesis, and the patch of the timing ECO's routed database, to GDS under `build/flow/eco_start/results` (`eco-start-only` starts from the timing ECO's results) |
 | `make signoff` | the flow and both ECOs to GDS from a clean checkout, the whole sign-off run of the patched design (`eco/lewis_pcr.toml`) and every own check on its database |
-| `make eco-handoff` | from the database that `make signoff` built: GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff_start`, then the checks of the abstract and both Liberty views, the repeat check, and each one's self-test (`make handoff` does the same for the timing ECO's database) |
+| `make eco-handoff` | from the start commit ECO's final database, which `make signoff` and `make eco-start` build: GDS, abstract LEF with the reserved M7 tracks open, Liberty at SS and FF, netlist, SPEF and SDC in `build/flow/handoff_start`, then the checks of the abstract and both Liberty views, the repeat check, and each one's self-test (`make handoff` does the same for the timing ECO's database) |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the sign-off tool's release bars |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-sim`, `xreset-sim` | the scan flush through every chain, and the four-state reset simulation |
