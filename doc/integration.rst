@@ -7,12 +7,12 @@ pins on the west edge and drives its output stream and scan outputs on the
 east edge. Its signals use M1 to M7, its power grid M8 and M9, and one M7 track
 in three is left free over the whole block for the chip's buses.
 
-The block is not signed off. The hand-off views are written from the final
-database of the start commit ECO, run ``eco_start_commit``, which patches the
-signed-off database of the frozen RTL. The sign-off run of that database ended
-in SIGNOFF PASS, but the block is signed off only when ``make signoff`` has
-rebuilt the database from a clean checkout and signed it off in one run, and
-no such run has been made. Every figure below names the run that gave it.
+The block is signed off on the final database of the start commit ECO, which
+patches the signed-off database of the frozen RTL. Run
+``signoff_start_rebuild`` rebuilt that database from a clean checkout with
+``make signoff`` and signed it off, and it came out the same file, byte for
+byte, as the database of run ``eco_start_commit``, from which the hand-off
+views were written. Every figure below names the run that gave it.
 
 Outline and orientation
 -----------------------

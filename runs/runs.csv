@@ -24,3 +24,4 @@ release_1_0,clean rebuild of d4198c1 to sign-off (SIGNOFF PASS with the release 
 eco_clock_balance,ECO final with three clock balance rounds (SIGNOFF PASS; own checks pass on the final database),2.6,0,8.1,0,0,14593.9
 signoff_rebuild,clean rebuild of 4372bc7 with make signoff (SIGNOFF PASS; own checks pass; final database equal to eco_clock_balance),2.6,0,8.1,0,0,14593.9
 eco_start_commit,start commit ECO on the rebuilt timing ECO's database (SIGNOFF PASS; own checks and hand-off checks pass),2.6,0,8.2,0,0,14595.6
+signoff_start_rebuild,clean rebuild of 05c7223 with make signoff FLOW_THREADS=14 (SIGNOFF PASS; own checks pass; final database equal to eco_start_commit),2.6,0,8.2,0,0,14595.6

@@ -10,11 +10,11 @@ project's own Tcl hooks.
 
 ![Routed layout](runs/eco_start_commit.png)
 
-The design is not signed off. The hand-off views come from the final database of the start commit ECO, run
-`eco_start_commit` (`runs/eco_start_commit.rst`), whose sign-off run ended in SIGNOFF PASS with every own
-check passing, but no `make signoff` run has rebuilt that database from a clean checkout and signed it off, and
-only such a run signs the design off. The database of the frozen RTL that the ECO patches was signed off that
-way in run `signoff_rebuild`.
+The design is signed off. Run `signoff_start_rebuild` (`runs/signoff_start_rebuild.rst`) rebuilt it from a
+clean clone of commit 05c7223 with one command, `make signoff FLOW_THREADS=14`: the flow, the timing ECO and
+the start commit ECO to GDS, then the whole sign-off run of the patched design, which ended in SIGNOFF PASS,
+and every own check, which passed. Its final database is the same file, byte for byte, as that of run
+`eco_start_commit` (`runs/eco_start_commit.rst`), on which the hand-off views were written and checked.
 
 The ECO mends a race between a START write and a register reset: the start is now committed at the edge that
 ends its acknowledge cycle, and a reset that cuts the acknowledge cuts the start (interface specification, When
@@ -30,10 +30,10 @@ start commit ECO has no release.
 
 | target | required | measured | run |
 |---|---|---|---|
-| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `eco_start_commit` |
+| registration time | at most 900,000 cycles | 770,972 cycles | sign-off bench, `signoff_start_rebuild` |
 | scoring time | at most 530,000 cycles | 468,798 cycles | same |
-| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `eco_start_commit` |
-| bit-exact results | every output equals the model | every bench run on RTL and both netlists | `eco_start_commit` |
+| matching time | 65,536/L cycles plus the pipeline | L = 2: 32,792 (65,536/2 + 24) | `make check-matching`, `signoff_start_rebuild` |
+| bit-exact results | every output equals the model | every bench run on RTL and both netlists | `signoff_start_rebuild` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | same |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 (28 of 30 with the extra bench's internal checks) | same; verification guide, mutants |
 | core clock, SS 0.63 V 100 C | 888.889 ps, setup slack at least 0 | +2.6 ps (func, SS) | same |
@@ -41,18 +41,18 @@ start commit ECO has no release.
 | register clock | 4 ns, 120 ps setup uncertainty | inside the figures above | same |
 | clock slew at registers, TT | at most 60 ps | 51.3 ps worst | same |
 | port registers' clock | within 44.4 ps of the mean | 27.4 ps worst | same |
-| scan | 16 balanced chains | 16 chains of 818 to 819 flops (13,099), flushed in simulation | `make scan-sim` on the final netlist, `eco_start_commit` |
+| scan | 16 balanced chains | 16 chains of 818 to 819 flops (13,099), flushed in simulation | `make scan-sim` on the final netlist, `signoff_start_rebuild` |
 | clock gating | one gate a unit | 7 gates, one a unit | RTL |
-| SLVT share | at most 35% of cells | 9.1% of 107,977 cells | `make check-vt`, `eco_start_commit` |
-| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `eco_start_commit`, `make check-utilization` |
-| M7 reservation | one track in three free of block metal | 0 of 208 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `eco_start_commit` |
-| global route with the reservation | zero overflow | 0 | the flow's route of run `eco_start_commit`, which both ECOs keep |
-| routing and DRC | no violation | router 0 after its last pass; the sign-off checker and the deck pass | `eco_start_commit` |
+| SLVT share | at most 35% of cells | 9.1% of 107,977 cells | `make check-vt`, `signoff_start_rebuild` |
+| outline | 1.2:1 at 46% utilization, frozen | core 263.088 x 219.240 um, die 265.680 x 221.400 um (1.2000:1), 46.2% | `signoff_start_rebuild`, `make check-utilization` |
+| M7 reservation | one track in three free of block metal | 0 of 208 signal and 6,708 power M7 shapes on 1,384 reserved tracks | `make check-reservation`, `signoff_start_rebuild` |
+| global route with the reservation | zero overflow | 0 | the flow's route of run `signoff_start_rebuild`, which both ECOs keep |
+| routing and DRC | no violation | router 0 after its last pass; the sign-off checker and the deck pass | `signoff_start_rebuild` |
 | LVS, equivalence, crossings | pass | pass | same |
 | static IR drop | at most 3% per rail (block goal 2%) | 0.55% VDD, 0.68% VSS at 59.1 mW | same |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | pass | same |
-| clock tree | own bars (plan, clocking section) | every bar passes on the routed tree: branches 10.5 to 30.5 ps (SS, bar 44.4) and 6.3 to 10.5 ps (FF, bar 16.9), insertion 438.0 ps (SS, bar 440), SRAM pins within 8.0 ps of target, `reg_clk` offset -16.9 / -7.2 ps; the tree stage's figures on the estimate (insertion 466.5 ps SS, six FF branches over) are reported, not judged | `make check-clocks`, `make report-clocks-cts`, `eco_start_commit` |
-| size | about 100,000 cells (corrected plan) | 98,507 cells synthesized from the frozen RTL, 99,171 from the patched RTL (the netlist that sign-off proves the layout equal to) | `eco_start_commit` |
+| clock tree | own bars (plan, clocking section) | every bar passes on the routed tree: branches 10.5 to 30.5 ps (SS, bar 44.4) and 6.3 to 10.5 ps (FF, bar 16.9), insertion 438.0 ps (SS, bar 440), SRAM pins within 8.0 ps of target, `reg_clk` offset -16.9 / -7.2 ps; the tree stage's figures on the estimate (insertion 466.5 ps SS, six FF branches over) are reported, not judged | `make check-clocks`, `make report-clocks-cts`, `signoff_start_rebuild` |
+| size | about 100,000 cells (corrected plan) | 98,507 cells synthesized from the frozen RTL, 99,171 from the patched RTL (the netlist that sign-off proves the layout equal to) | `signoff_start_rebuild` |
 
 Figures that rest on the SRAM macros' typical-only timing view, and the power and IR drop that include their
 stated powers, are estimates.
@@ -66,7 +66,7 @@ buffered), the M7 reservation, scan, power grid and the post-route ECO (three ro
 clock tree at both corners, timing repair, a bypass of far clock stages ahead of late leaves, and a swap to
 SLVT on paths that the last route left under the margin; every round routes only the nets that it changed),
 and the start commit ECO on that database (two registers and nine gates, both registers stitched into the
-two shortest scan chains). Sign-off of the patched design, run `eco_start_commit`: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals pass.
+two shortest scan chains). Sign-off of the patched design, run `signoff_start_rebuild`: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals and record pass, and `make lock` passes in the project's checkout.
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
@@ -74,11 +74,7 @@ Open (each in `signoff/pending` with its figure, or listed here):
   the start logic through different paths, so the CPU can see the acknowledge of a start that is cut, or miss
   that of one that is committed. The interface specification says so and how to tell from `BUSY`; the bench
   keeps its resets 5 ps or more from that edge and does not test the window. Found by reasoning.
-- No `make signoff` run has rebuilt the patched design from a clean checkout and signed it off
-  (`signoff/pending`, row `make-signoff`). Run `eco_start_commit` made its database
-  with `make eco` in a clean clone of cc70a27 and then `make eco-start-only` of 1ccdc1c, and its sign-off ran
-  without the release bars. The steps of that run took about 6 h 40 min to GDS on 8 threads, before sign-off
-  and the own checks.
+- The patched design has not been judged with the sign-off tool's release bars (`signoff run --release`).
 - The own clock bars are judged on the final database only. On the tree stage's database (`4_cts.odb`, on
   the tree builder's estimate, which puts every clock wire on M5) insertion is 466.5 ps at SS and six branches
   are over their bar at FF; `make report-clocks-cts` reports these figures without judging them, and the
@@ -91,7 +87,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
   the reconvergence credit returns 38.7 ps. Not changed.
 - Detailed routing takes about 45 minutes and 40 GB on 8 threads in the flow, and each of the ECO's four
   routes (three clock rounds and the functional round) 35 to 39 minutes, most of it in the router's first
-  passes over the whole die, however few nets changed.
+  passes over the whole die, however few nets changed. On 14 threads (run `signoff_start_rebuild`) they took
+  41 and 17 to 21 minutes with the same result, and `make signoff` took 4 h 54 min in all.
 - Three mutants survive in the sign-off runs of the design's own bench (27 of 30 caught); none changes a port.
   The internal checks that the extra bench binds into the clock gates and SRAM wrappers catch the hypothesis
   gate mutant, so the mutant check catches 28 of 30 with them, a figure that does not count at a release; the
